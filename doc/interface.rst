@@ -15,24 +15,24 @@ that edge, and an action "at edge k" changes registers at that edge.
 Ports
 -----
 
-========== === ==== ======= =================================================
-port       dir bits edge    function
-========== === ==== ======= =================================================
-clk        in  1    west    core clock, 137 MHz in functional mode
-rst_n      in  1    west    synchronous reset, active low
-in_valid   in  1    north   input word valid
-in_data    in  32   north   input word
-in_ready   out 1    north   block accepts the input word
-fs_in      in  1    north   input frame sync, asynchronous
-fs_out     in  1    north   output frame sync, asynchronous
-out_valid  out 1    south   output word valid
-out_data   out 32   south   output word
-out_ready  in  1    south   sink accepts the output word
-test_mode  in  1    west    scan test mode, 0 in functional mode
-scan_en    in  1    west    scan shift enable, 0 in functional mode
-scan_in    in  8    west    scan chain inputs
-scan_out   out 8    west    scan chain outputs
-========== === ==== ======= =================================================
+========= === ==== ===== =======================================
+port      dir bits edge  function
+========= === ==== ===== =======================================
+clk       in  1    west  core clock, 137 MHz in functional mode
+rst_n     in  1    west  synchronous reset, active low
+in_valid  in  1    north input word valid
+in_data   in  32   north input word
+in_ready  out 1    north block accepts the input word
+fs_in     in  1    north input frame sync, asynchronous
+fs_out    in  1    north output frame sync, asynchronous
+out_valid out 1    south output word valid
+out_data  out 32   south output word
+out_ready in  1    south sink accepts the output word
+test_mode in  1    west  scan test mode, 0 in functional mode
+scan_en   in  1    west  scan shift enable, 0 in functional mode
+scan_in   in  8    west  scan chain inputs
+scan_out  out 8    west  scan chain outputs
+========= === ==== ===== =======================================
 
 Both streams follow the usual valid/ready rule. A word moves at edge k when
 valid and ready are both sampled high at edge k. The source holds valid and
@@ -47,27 +47,27 @@ Every word is ``{tag[7:0], payload[23:0]}``.
 
 Input words:
 
-=========== =================== ===============================================
-tag         name                payload
-=========== =================== ===============================================
-0 to 7      sample              24-bit two's-complement sample of channel tag
-8 to 127    (malformed)         refused with error 0x02
-0x80        REG_WRITE           ``{address[7:0], data[15:0]}``
-0x81        REG_READ            ``{address[7:0], 16'h0000}``
-0x82        TABLE_ADDR          ``{table[1:0], 11'h000, index[10:0]}``
-0x83        TABLE_DATA          coefficient (interpolation: bits 15:0; decimation: bits 23:0)
-0x84 to 0xFF (unknown)          refused with error 0x01
-=========== =================== ===============================================
+============ =========== =============================================================
+tag          name        payload
+============ =========== =============================================================
+0 to 7       sample      24-bit two's-complement sample of channel tag
+8 to 127     (malformed) refused with error 0x02
+0x80         REG_WRITE   ``{address[7:0], data[15:0]}``
+0x81         REG_READ    ``{address[7:0], 16'h0000}``
+0x82         TABLE_ADDR  ``{table[1:0], 11'h000, index[10:0]}``
+0x83         TABLE_DATA  coefficient (interpolation: bits 15:0; decimation: bits 23:0)
+0x84 to 0xFF (unknown)   refused with error 0x01
+============ =========== =============================================================
 
 Output words:
 
-=========== =================== ===============================================
-tag         name                payload
-=========== =================== ===============================================
-0 to 7      sample              24-bit two's-complement converted sample
-0x81        read reply          ``{address[7:0], data[15:0]}``
-0xFF        error reply         ``{code[7:0], tag[7:0], payload[23:16]}`` of the refused word
-=========== =================== ===============================================
+====== =========== =============================================================
+tag    name        payload
+====== =========== =============================================================
+0 to 7 sample      24-bit two's-complement converted sample
+0x81   read reply  ``{address[7:0], data[15:0]}``
+0xFF   error reply ``{code[7:0], tag[7:0], payload[23:16]}`` of the refused word
+====== =========== =============================================================
 
 Every input word is either a sample or a packet of one word. A REG_WRITE,
 TABLE_ADDR or TABLE_DATA that succeeds gives no reply. A REG_READ gives one
@@ -81,16 +81,16 @@ separately.
 Error codes
 ~~~~~~~~~~~
 
-==== ===========================================================================
+==== ===============================================================================================================================
 code cause
-==== ===========================================================================
+==== ===============================================================================================================================
 0x01 unknown tag (0x84 to 0xFF)
 0x02 malformed sample tag (8 to 127); the sample is dropped
 0x03 REG_WRITE or REG_READ to an address that is not in the map, or REG_WRITE to a read-only register
 0x04 REG_WRITE of LAG with a value outside 8 to 24
 0x05 TABLE_ADDR or TABLE_DATA while ``stopped`` is clear
 0x06 TABLE_ADDR with table 2 or 3, or with an index past the end of the table; TABLE_DATA with the pointer past the end of the table
-==== ===========================================================================
+==== ===============================================================================================================================
 
 Where both 0x05 and 0x06 apply, the reply gives 0x05.
 
@@ -102,31 +102,31 @@ Registers
 Registers are 16 bits wide. Unused bits read as zero and are ignored on a
 write.
 
-======= ========== ====== ======= =============================================
-address name       access reset   contents
-======= ========== ====== ======= =============================================
-0x00    CTRL       rw     0x0000  bit 0 ``run``
-0x01    LAG        rw     0x0010  bits 4:0 lag D in input periods, 8 to 24
-0x02    STATUS     r/w1c  0x0001  see below
-0x03    PERIOD_IN  ro     0x0000  filtered input period, whole cycles (``period_in[23:8]``)
-0x04    PERIOD_OUT ro     0x0000  filtered output period, whole cycles (``period_out[23:8]``)
-0x05    RATIO      ro     0x0000  ratio bits 34:19 (3 integer and 13 fraction bits)
-0x06    ID         ro     0xA5C8  block identifier
-======= ========== ====== ======= =============================================
+======= ========== ====== ====== ===========================================================
+address name       access reset  contents
+======= ========== ====== ====== ===========================================================
+0x00    CTRL       rw     0x0000 bit 0 ``run``
+0x01    LAG        rw     0x0010 bits 4:0 lag D in input periods, 8 to 24
+0x02    STATUS     r/w1c  0x0001 see below
+0x03    PERIOD_IN  ro     0x0000 filtered input period, whole cycles (``period_in[23:8]``)
+0x04    PERIOD_OUT ro     0x0000 filtered output period, whole cycles (``period_out[23:8]``)
+0x05    RATIO      ro     0x0000 ratio bits 34:19 (3 integer and 13 fraction bits)
+0x06    ID         ro     0xA5C8 block identifier
+======= ========== ====== ====== ===========================================================
 
 STATUS bits:
 
-=== ============= ======= ===================================================
-bit name          kind    set when
-=== ============= ======= ===================================================
-0   stopped       live    ``run`` is clear and no frame is busy or pending
-1   locked        live    the last tracker update was locked
-2   muted         live    the mute counter is not zero
-3   overflow      sticky  a frame's results were discarded (output FIFO)
-4   packet_error  sticky  an error reply was sent
-5   overrun       sticky  an ``fs_out`` event was dropped (frame busy and one start pending)
-6   unlock        sticky  a tracker update was unlocked after a locked one
-=== ============= ======= ===================================================
+=== ============ ====== ==================================================================
+bit name         kind   set when
+=== ============ ====== ==================================================================
+0   stopped      live   ``run`` is clear and no frame is busy or pending
+1   locked       live   the last tracker update was locked
+2   muted        live   the mute counter is not zero
+3   overflow     sticky a frame's results were discarded (output FIFO)
+4   packet_error sticky an error reply was sent
+5   overrun      sticky an ``fs_out`` event was dropped (frame busy and one start pending)
+6   unlock       sticky a tracker update was unlocked after a locked one
+=== ============ ====== ==================================================================
 
 A REG_WRITE to STATUS clears each sticky bit whose data bit is 1 and leaves
 the live bits alone. When a write and a new setting of a sticky bit happen at
@@ -174,8 +174,12 @@ register to its reset value, ``run`` and LAG included, empties both FIFOs,
 discards every word in flight, frame and pending start, and clears the input
 and decimator histories to zero. Only the filter tables survive.
 
-From the first edge at which ``rst_n`` is sampled low, ``in_ready`` and
-``out_valid`` are low, so no word moves at that edge or after it. After
+``in_ready`` and ``out_valid`` are registers that sample ``rst_n``
+directly. They are low from the first edge at which ``rst_n`` is sampled low,
+so no word moves after that edge. A word can still move at that edge itself,
+since both registers were high before it. An input word accepted there is
+discarded by the reset, and an output word that leaves there belongs to the
+time before the reset. After
 ``rst_n`` is sampled high again, the block clears its histories and then
 raises ``in_ready``. ``in_ready`` is high again at most 300 edges after the
 first edge at which ``rst_n`` is sampled high, and an input word offered
@@ -229,14 +233,14 @@ precision and are not used by the filters.
 
 For each frame sync the tracker keeps:
 
-============== ===== ======================================================
-name           bits  meaning
-============== ===== ======================================================
-age            16    cycles since the last event, saturating at 65535
-raw            16    gap at the last event (the last measured period)
-period         24    filtered period, 16 integer and 8 fraction bits
-seen           2     events since a restart, saturating at 2
-============== ===== ======================================================
+====== ==== ================================================
+name   bits meaning
+====== ==== ================================================
+age    16   cycles since the last event, saturating at 65535
+raw    16   gap at the last event (the last measured period)
+period 24   filtered period, 16 integer and 8 fraction bits
+seen   2    events since a restart, saturating at 2
+====== ==== ================================================
 
 All are zero after reset. At every edge without an event, ``age`` counts up
 by one and stops at 65535. So at an event, ``gap = age + 1`` (saturating at
@@ -355,8 +359,9 @@ stall. Replies have their own two-word buffer and never take sample places.
 ``stopped`` and tables
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Clearing ``run`` lets the busy frame and a pending one finish; ``stopped`` is
-then set. Setting ``run`` clears ``stopped`` at once. A table packet is
+A frame counts as busy from the output event that starts it, 64 edges
+before its update takes effect. Clearing ``run`` lets the busy frame and a
+pending one finish, and ``stopped`` is then set. Setting ``run`` clears ``stopped`` at once. A table packet is
 refused while ``stopped`` is clear, for example when ``run`` has just been
 cleared and a frame is still busy.
 

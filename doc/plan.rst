@@ -1,0 +1,200 @@
+Omdurman-ASRC plan
+==================
+
+Omdurman-ASRC is the sample rate converter of a professional audio
+interface chip. It takes eight channels of 24-bit samples at the rate of
+``fs_in`` and gives them out at the rate of ``fs_out``, both between 32 and
+192 kHz and unrelated. It is one flat block, ``asrc``, on IHP SG13G2, with a
+single clock ``clk`` at 137 MHz (7.30 ns at the slow corner, 1.08 V, 125 C)
+and eight single-port SRAM macros. What is seen at the ports is specified in
+the interface specification; this document explains how the block is built
+and derives its main sizes and margins.
+
+Conversion
+----------
+
+Each output sample is made in two steps. The interpolator evaluates a
+64-phase, 32-tap polyphase FIR at four times the output rate, with 16-bit
+coefficients linearly interpolated between adjacent phases (14-bit
+fraction). Its held samples are rounded half up to 28 bits (24 integer and
+4 fraction bits). The decimator filters them with a 256-tap symmetric FIR and
+keeps every fourth result. It pre-adds the mirrored samples to 29 bits,
+multiplies by the 24-bit tap and accumulates in 60 bits, then rounds half up
+and saturates to 24 bits.
+
+The ratio tracker time-stamps both frame syncs on ``clk``, filters both
+periods and divides them to a ratio with 3 integer and 32 fraction bits. It
+places the four held samples of each output frame on a grid of 2^20 steps per
+input period. A phase loop pulls the position toward the measured one by a
+sixteenth of the error each frame, so the lag behind the newest input frame
+stays at the LAG setting D and a locked converter never drifts. For example,
+at 192 kHz in and out the measured periods alternate between 713 and 714
+cycles, so the filtered periods are slightly off their mean and the ratio
+carries a small bias. Integrated over minutes, that bias alone would move the
+lag by several periods, but the phase loop removes it within a few dozen
+frames.
+
+Clock, reset and modes
+----------------------
+
+There is one clock and one clock domain. ``fs_in`` and ``fs_out`` pass
+two-stage synchronizers (``sync_2ff``) and edge detectors in the ratio
+tracker. ``rst_n`` is synchronous. The handshake registers ``in_ready`` and
+``out_valid`` sample it directly and are not clock-gated, so both ports close
+at the first edge that samples it low. A two-stage reset pipeline resets the
+rest, and every clock-gate enable is ORed with its output. After a reset the
+sequencer clears the five history macros in 256 cycles, all in parallel, and
+only then opens the ports. The minimum reset length of four cycles covers the
+two pipeline stages and the first cycle of the clear.
+
+===== ======= ================================== ==================================
+mode  clk     held by case analysis              timed
+===== ======= ================================== ==================================
+func  7.30 ns ``test_mode`` = 0, ``scan_en`` = 0 all functional paths, port budgets
+shift 20.0 ns ``test_mode`` = 1                  scan shift and slow capture
+===== ======= ================================== ==================================
+
+Every register is a scan flop on one of eight chains, balanced to within one
+flop and stitched by placement. Registers with a common load enable are
+clock-gated through ``cg_cell`` (``sg13g2_slgcp_1``, test enable on
+``test_mode``). In test mode the SRAMs are disabled, so shifting cannot
+change the tables.
+
+Units
+-----
+
+================= ======================== ================================================================
+unit              instance                 function
+================= ======================== ================================================================
+``in_port``       ``u_in_port``            input handshake, tag decode, ring index, 16-word input FIFO
+``cfg_regs``      ``u_cfg``                registers, packets, table writes, replies
+``ratio_tracker`` ``u_ratio``              synchronizers, periods, ratio divider, phase loop, lock and mute
+``sequencer``     ``u_seq``                frame starts, rounds, tap counters, addresses, history clear
+``hist_in``       ``u_hist``               input history SRAM, sample writes, tap reads
+``coef_unit``     ``u_coef``               three coefficient SRAMs, phase interpolation, broadcast
+``mac_lane``      ``u_lane0``, ``u_lane1`` interpolator MAC, decimator history pair, pre-add, decimator MAC
+``out_port``      ``u_out_port``           16-word sample FIFO, reply buffer, output handshake
+================= ======================== ================================================================
+
+The unit connections and the frame schedule are in the document of that
+name.
+
+Lanes
+~~~~~
+
+``LANES`` is a parameter of ``asrc`` with the value 2. A lane has one
+interpolator and one decimator multiplier and spends 128 cycles in each per
+output sample of a channel. Two lanes run the eight channels in four rounds of
+128 cycles, so a frame needs 512 busy cycles. The input history gives one
+64-bit word a cycle, which holds two 24-bit samples, one for each lane. A
+third lane would wait on that port, so the memory set fixes the lane count
+and trial synthesis only corrects the planned cell count.
+
+Memories
+--------
+
+All eight are ``RM_IHPSG13_1P_*_c2_bm_bist`` behind ``sram_256x64`` and
+``sram_64x64``, with the BIST inputs tied off and ``A_DLY`` tied to 1.
+
+================= =================== ============================================== ====================================
+memory            instance            contents                                       access per frame (192 kHz out)
+================= =================== ============================================== ====================================
+input history     u_hist/u_ram        64-sample ring per channel, ``{ch r+4, ch r}`` 512 reads, up to 16 half-word writes
+interp. even      u_coef/u_ram_even   phases 0, 2 to 62, four taps a word            128 reads
+interp. odd       u_coef/u_ram_odd    phases 1, 3 to 63, four taps a word            128 reads
+decimation        u_coef/u_ram_dec    ``d[0..127]``, two taps a word                 256 reads
+decimator history u_lane<l>/u_dh_even 256-sample ring per channel, even words        256 reads, 4 writes
+decimator history u_lane<l>/u_dh_odd  the odd words                                  256 reads, 4 writes
+================= =================== ============================================== ====================================
+
+The input ring needs 64 places. With the lag D between 8 and 24 and the
+phase loop's window of four periods, the newest tap lies at most
+``D + 4 + 4.5`` periods behind the newest input frame and the oldest 31 taps
+further, so at most 60 places are live.
+
+Budgets
+-------
+
+Frame
+~~~~~
+
+At 192 kHz out, ``fs_out`` edges come every 137 MHz / 192 kHz = 713.5 cycles,
+and the synchronizer moves an edge by a cycle, so two edges can be 712 cycles
+apart. A frame takes the synchronizer and edge detector (3 cycles), the
+tracker update (64 cycles, two sequential divisions of 35 and 20 quotient
+bits), four rounds of 128 cycles with short gaps for input writes, the
+pipeline drain and the output FIFO. It is designed to finish within 700
+cycles, and the bench measures it (``frame_cycles``).
+
+Ports
+~~~~~
+
+The input stream carries eight samples per input frame, which at 192 kHz is
+1.5 million words a second, about 1% of the cycles. Configuration traffic is
+one word a cycle at most, and a full table load (2,304 words) takes about
+2,400 cycles. The output carries eight samples per output frame plus replies.
+Every port is driven straight from a register or goes straight into one, and
+``in_valid`` and ``out_ready`` drive the load enables of the handshake
+registers. With 3.3 ns outside, 7.30 - 3.3 - 0.22 = 3.78 ns remain inside for
+the input stream, and 4.18 ns for the output stream.
+
+SRAM read
+~~~~~~~~~
+
+The slow-corner Liberty gives 5.15 to 5.29 ns from ``A_CLK`` to ``A_DOUT``
+over its load range, 5.43 ns with the 5% late derate on the light loads of a
+capture register at the macro. That leaves 7.30 - 0.22 - 5.43 - 0.1 (setup)
+= about 1.55 ns, from which the wire to the capture register and the clock
+skew between the macro and that register are taken. So the read data is
+registered beside the macro with no logic in front of the register, and each
+SRAM clock pin hangs on the register tree beside its capture registers.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+The decimator adds one product a cycle, still in carry-save form, into its
+60-bit accumulator, or restarts it. The loop holds a 3:2 compressor, the
+restart select and a 60-bit carry-propagate adder, and it carries no timing
+exception. Everything else is pipelined around it: the pre-add, the partial
+products and the compressor tree take their own stages.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle sized from the synthesized cell area plus the
+macros at 52% utilization. The macros take 7 x 93,181 + 50,490 = 702,757
+um2. A macro is 784 um wide, so three fit across a core of about 3,050 um,
+and the block is arranged as three columns.
+
+::
+
+   north: in_*, fs_* pins in the west gap
+   +---------+         +---------+         +---------+
+   | DH0 even|         | COEF ev |         | DH1 even|
+   +--pins---+ in_port +--pins---+         +--pins---+
+               ratio    coef interp
+     lane 0             +--pins---+           lane 1
+     logic     gap      | COEF odd|  gap      logic
+              column    +---------+ column
+                        | IN HIST |
+               out FIFO +--pins---+
+               cfg        seq
+   +--pins---+         +--pins---+         +--pins---+
+   | DH0 odd |         | DEC COEF|         | DH1 odd |
+   +---------+         +---------+         +---------+
+   south: out_* pins in the west gap     west: clk, rst_n, scan
+
+Each lane owns the west or east column, with its two decimator history macros
+on the north and south edges, pins facing the lane's logic between them. The
+shared memories stack in the centre column in two facing pairs, and the two
+middle macros abut back to back with no halo. The channels between the pin
+edges hold only the capture and write registers, the coefficient
+interpolation (upper) and the sequencer (lower). The input port and the ratio
+tracker sit in the north half of the west gap column beside their pins, and
+the output FIFO and ``cfg_regs`` in its south half. Macros sit flush with the
+core edges, with a 20 um halo elsewhere, and soft blockages keep the channel
+mouths clear.
+
+Routing uses Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
+with Metal5 straps across each macro's Metal4 supply pins, and the block's
+supply pins are its TopMetal1 straps. TopMetal2 belongs to the chip.
