@@ -1,0 +1,901 @@
+#!/usr/bin/env python3
+"""Generate the asrc test runs in tests/cases from the reference model."""
+
+import argparse
+import math
+import random
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+CASES = Path(__file__).resolve().parent
+sys.path.insert(0, str(CASES.parent.parent / "model"))
+
+import asrc_model as model  # noqa: E402
+
+CLOCK_HZ = 137_000_000
+
+OP_FS_IN, OP_FS_OUT, OP_RST_N = 0x0001, 0x0002, 0x0003
+OP_WORD, OP_WORD_WAIT = 0x0010, 0x0011
+OP_OUT_READY, OP_MODE, OP_MARK, OP_END = 0x0020, 0x0030, 0x0040, 0x00FF
+HOLD_LOW = 0x10000
+OP_RANK = {OP_RST_N: 0, OP_FS_IN: 1, OP_FS_OUT: 1, OP_OUT_READY: 2, OP_MODE: 2,
+           OP_MARK: 2, OP_WORD: 3, OP_WORD_WAIT: 3, OP_END: 4}
+
+SYNC_DELAY = 3          # fs edge driven in cycle c is an event at edge c + 3
+CLOSED = 301            # no fs edge driven up to RST_N=1 cycle + 301
+QUIET = 32              # register traffic keeps this far from frame-sync events
+PACKET_SPAN = 60        # worst accept delay (32) plus processing (24) plus margin
+FRAME_LATENCY = 700
+LOAD_WORDS = 2 + model.INTERPOLATION_ENTRIES + model.DECIMATION_ENTRIES
+SQUARE_CHANNEL = 7
+FULL_SCALE = (1 << 23) - 1
+
+# The spec leaves some timing free within limits: the frame time, the packet
+# delay, the source of RATIO, the WORD_WAIT accept and the history clear. Every
+# run is modelled at these corners and must give the same expected output.
+# The shortest frame time of 260 cycles is our assumption, because the overrun
+# burst of edge_words drops its third start only for frames over 256 cycles.
+VARIANTS = (
+    dict(frame_cycles=400, packet_delay=1, ratio_source="update", slack=0, open_delay=70),
+    dict(frame_cycles=260, packet_delay=24, ratio_source="event", slack=32, open_delay=300),
+    dict(frame_cycles=634, packet_delay=1, ratio_source="live", slack=0, open_delay=300),
+    dict(frame_cycles=634, packet_delay=24, ratio_source="update", slack=32, open_delay=70),
+)
+
+
+class GenerationError(Exception):
+    pass
+
+
+def period_of(rate):
+    return Fraction(CLOCK_HZ, rate)
+
+
+class Run:
+    def __init__(self, name, seed, tables):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.interpolation, self.decimation = tables
+        self.edges = {"in": [], "out": []}
+        self.resets = []
+        self.words = []
+        self.other = []
+        self.reserved = []
+        self.mode = False
+        self.end = None
+        self.tone_phase = [self.rng.random() * 2 * math.pi for _ in range(model.CHANNELS)]
+
+    # frame syncs
+
+    def edge(self, side, rise, high, lost=False):
+        self.edges[side].append((rise, high, lost))
+
+    def train(self, side, start, stop, period, high=None):
+        """Rising edges from start to before stop; returns the next rising cycle."""
+        period = Fraction(period)
+        rise, accumulated = start, Fraction(0)
+        while rise < stop:
+            self.edge(side, rise, high or int(period) // 2)
+            accumulated += period
+            step = math.floor(accumulated)
+            accumulated -= step
+            rise += step
+        return rise
+
+    def rises(self, side):
+        return sorted(rise for rise, _, lost in self.edges[side] if not lost)
+
+    def events(self, side):
+        return [rise + SYNC_DELAY for rise in self.rises(side)]
+
+    def check_trains(self):
+        for side, edges in self.edges.items():
+            edges.sort()
+            for (rise, high, _), (following, _, _) in zip(edges, edges[1:]):
+                if following - rise < 128 or high < 3 or following - rise - high < 3:
+                    raise GenerationError(f"{self.name}: fs_{side} edge at {rise} "
+                                          f"breaks the level rules")
+            for rise, _, lost in edges:
+                closed = any(low - 2 <= rise <= high + CLOSED for low, high in self.resets)
+                near = any(low - 3 <= rise <= high + CLOSED for low, high in self.resets)
+                if (closed and not lost) or (lost and not near):
+                    raise GenerationError(f"{self.name}: fs_{side} edge at {rise} against a reset")
+
+    # resets and segments
+
+    def reset(self, cycle, length=4):
+        self.resets.append((cycle, cycle + length))
+        self.reserved.append((cycle, cycle + length + CLOSED))
+        return cycle + length
+
+    def segment_start(self, edge):
+        starts = [high + 1 for _, high in self.resets if high + 1 <= edge]
+        return max(starts) if starts else 0
+
+    def frame_count(self, edge):
+        start = self.segment_start(edge)
+        return sum(1 for event in self.events("in") if start <= event < edge)
+
+    # word stream
+
+    def word(self, cycle, word, wait=False):
+        self.words.append((cycle, OP_WORD_WAIT if wait else OP_WORD, word, len(self.words)))
+
+    def reserve(self, first, last):
+        self.reserved.append((first, last))
+
+    def is_reserved(self, cycle):
+        return any(first <= cycle <= last for first, last in self.reserved)
+
+    def noisy(self):
+        spans = [(e - QUIET, e + QUIET) for e in self.events("in")]
+        spans += [(e - QUIET, e + model.UPDATE_DELAY + QUIET) for e in self.events("out")]
+        spans += [(low - 40, high + CLOSED + 10) for low, high in self.resets]
+        return spans + self.reserved
+
+    def quiet(self, cycle, span):
+        """First cycle from which a packet chain is processed away from any event."""
+        spans = self.noisy()
+        while True:
+            clash = [last for first, last in spans if first <= cycle + span and cycle - 1 <= last]
+            if not clash:
+                return cycle
+            cycle = max(clash) + 2
+
+    def packets(self, cycle, words, quiet=True, before=None):
+        span = 2 * len(words) + PACKET_SPAN
+        if quiet:
+            cycle = self.quiet(cycle, span)
+        if before is not None and cycle + span >= before:
+            raise GenerationError(f"{self.name}: no quiet place for packets before {before}")
+        for word in words:
+            self.word(cycle, word, wait=True)
+        self.reserve(cycle - 1, cycle + span)
+        return cycle
+
+    def packet_groups(self, cycle, words, size=6):
+        """Short chains one after another; returns the cycle after the last."""
+        for first in range(0, len(words), size):
+            group = words[first:first + size]
+            cycle = self.packets(cycle, group) + 2 * len(group) + PACKET_SPAN
+        return cycle
+
+    def load_tables(self, cycle):
+        words = [model.table_addr(0, 0)]
+        words += [model.table_data(value) for value in self.interpolation]
+        words += [model.table_addr(1, 0)]
+        words += [model.table_data(value) for value in self.decimation]
+        for word in words:
+            self.word(cycle, word, wait=True)
+        done = cycle + CLOSED + LOAD_WORDS * 3 // 2
+        self.reserve(cycle - 1, done)
+        return done
+
+    # samples
+
+    def tone(self, channel, count):
+        if channel == SQUARE_CHANNEL:
+            return FULL_SCALE if (count // 3) % 2 == 0 else -FULL_SCALE - 1
+        amplitude = (0.9, 0.5, 0.7, 0.25, 0.8, 0.1, 0.6)[channel]
+        frequency = (0.0123, 0.0371, 0.0625, 0.1013, 0.1567, 0.2211, 0.3102)[channel]
+        angle = 2 * math.pi * frequency * count + self.tone_phase[channel]
+        return round(amplitude * FULL_SCALE * math.sin(angle))
+
+    def sample(self, channel, accept, wait=False):
+        count = self.frame_count(accept)
+        self.word(accept - 1, model.sample_word(channel, self.tone(channel, count)), wait)
+
+    def samples(self, first, last, pins=(), skips=(), chains=(), margin=8, tail=False):
+        """One sample per channel in every input frame between cycles first and last.
+
+        pins are (accept edge, channel) pairs placed as given, skips are
+        (channel, frame count) pairs left out, and chains lists the frame
+        counts whose samples are offered back to back with WORD_WAIT. With
+        tail, the frame cut off at last gets the samples that fit before it.
+        """
+        events = [e for e in self.events("in") if first <= e <= last]
+        taken = {accept for accept, _ in pins}
+        for accept, channel in pins:
+            self.sample(channel, accept)
+        pinned = {(channel, self.frame_count(accept)) for accept, channel in pins}
+
+        for opening, closing in zip(events, events[1:]):
+            if self.segment_start(opening + 1) != self.segment_start(closing):
+                continue
+            count = self.frame_count(opening + 1)
+            channels = [c for c in range(model.CHANNELS)
+                        if (c, count) not in pinned and (c, count) not in skips]
+            self.rng.shuffle(channels)
+            low, high = opening + margin, closing - margin
+            if count in chains:
+                starts = [c for c in range(low, high - 160, 16)
+                          if not any(self.is_reserved(t) for t in (c - 1, c + 25, c + 50))]
+                if starts:
+                    start = self.rng.choice(starts)
+                    for channel in channels:
+                        self.sample(channel, start + 1, wait=True)
+                    self.reserve(start - 1, start + len(channels) + 40)
+                    continue
+            free = [c for c in range(low, high) if c not in taken and not self.is_reserved(c - 1)]
+            if len(free) < len(channels):
+                raise GenerationError(f"{self.name}: no room for the samples of frame {count}")
+            for channel, accept in zip(channels, sorted(self.rng.sample(free, len(channels)))):
+                taken.add(accept)
+                self.sample(channel, accept)
+
+        if tail and events:
+            count = self.frame_count(events[-1] + 1)
+            channels = [c for c in range(model.CHANNELS) if (c, count) not in skips]
+            self.rng.shuffle(channels)
+            free = [c for c in range(events[-1] + margin, last)
+                    if c not in taken and not self.is_reserved(c - 1)]
+            chosen = sorted(self.rng.sample(free, min(len(free), len(channels))))
+            for channel, accept in zip(channels, chosen):
+                self.sample(channel, accept)
+
+    # other stimulus
+
+    def out_ready(self, cycle, data):
+        self.other.append((cycle, OP_OUT_READY, data))
+
+    def set_mode(self, cycle, data):
+        self.mode = self.mode or bool(data & 1)
+        self.other.append((cycle, OP_MODE, data))
+
+    def set_mark(self, cycle):
+        self.other.append((cycle, OP_MARK, 0))
+
+    def finish(self, cycle):
+        """END after the last frame, reply and level change."""
+        last_out = max(self.rises("out"), default=0)
+        last_word = max((c for c, *_ in self.words), default=0)
+        last_level = max(rise + high for edges in self.edges.values() for rise, high, _ in edges)
+        self.end = max(cycle, last_out + FRAME_LATENCY + 200, last_word + 200, last_level + 10)
+        self.other.append((self.end, OP_END, 0))
+
+    # output
+
+    def ops(self):
+        ops = []
+        for side, op in (("in", OP_FS_IN), ("out", OP_FS_OUT)):
+            for rise, high, _ in self.edges[side]:
+                ops.append((rise, op, 1, 0))
+                ops.append((rise + high, op, 0, 0))
+        for low, high in self.resets:
+            ops.append((low, OP_RST_N, 0, 0))
+            ops.append((high, OP_RST_N, 1, 0))
+        ops += [(cycle, op, word, order) for cycle, op, word, order in self.words]
+        ops += [(cycle, op, data, 0) for cycle, op, data in self.other]
+        ops.sort(key=lambda item: (item[0], OP_RANK[item[1]], item[3]))
+        return [(cycle, op, data) for cycle, op, data, _ in ops]
+
+    def model_events(self, slack, open_delay):
+        """Turn the stimulus into model events for one corner of the timing freedom."""
+        events = []
+        level = {OP_FS_IN: 0, OP_FS_OUT: 0}
+        out_number = 0
+        accepted = 0
+        open_edge = 0
+        lows = sorted(low + 1 for low, _ in self.resets)
+        for cycle, op, data in self.ops():
+            if op in level:
+                if data and not level[op]:
+                    if op == OP_FS_IN:
+                        events.append(model.Event(cycle + SYNC_DELAY, "fs_in"))
+                    else:
+                        out_number += 1
+                        events.append(model.Event(cycle + SYNC_DELAY, "fs_out", out_number))
+                level[op] = data
+            elif op == OP_RST_N:
+                events.append(model.Event(cycle + 1, "reset_high" if data else "reset_low"))
+                if data:
+                    open_edge = cycle + 1 + open_delay
+                else:
+                    open_edge = 1 << 62
+            elif op in (OP_WORD, OP_WORD_WAIT):
+                if op == OP_WORD:
+                    accept = cycle + 1
+                    if accepted > cycle or accept < open_edge:
+                        raise GenerationError(f"{self.name}: WORD {data:08x} in cycle {cycle} "
+                                              f"cannot be accepted at edge {accept}")
+                else:
+                    accept = max(cycle + 1 + slack, accepted + 1, open_edge)
+                following = [low for low in lows if low > cycle]
+                if following and accept >= following[0]:
+                    raise GenerationError(f"{self.name}: word {data:08x} of cycle {cycle} "
+                                          f"meets a reset")
+                accepted = accept
+                events.append(model.Event(accept, "word", data))
+            elif op == OP_OUT_READY:
+                events.append(model.Event(cycle + 1, "out_ready", int(bool(data & HOLD_LOW))))
+            elif op == OP_END:
+                events.append(model.Event(cycle, "end"))
+        events.sort(key=lambda event: event.edge)
+        return events
+
+    def evaluate(self):
+        """Model the run at every corner; return the first corner's converter."""
+        self.check_trains()
+        reference = None
+        for variant in VARIANTS:
+            converter = model.Converter(frame_cycles=variant["frame_cycles"],
+                                        packet_delay=variant["packet_delay"],
+                                        ratio_source=variant["ratio_source"])
+            segments = converter.run_events(self.model_events(variant["slack"],
+                                                              variant["open_delay"]))
+            if converter.warnings:
+                raise GenerationError(f"{self.name}: {converter.warnings[0]} ({variant})")
+            streams = model.expected_streams(segments)
+            if reference is None:
+                reference = (converter, streams)
+                continue
+            for name, ours, theirs in zip(("samples", "replies"), reference[1], streams):
+                if ours != theirs:
+                    index = next((i for i, (a, b) in enumerate(zip(ours, theirs)) if a != b),
+                                 min(len(ours), len(theirs)))
+                    raise GenerationError(f"{self.name}: {name} differ at entry {index} "
+                                          f"under {variant}")
+        converter, _ = reference
+        if not self.mode and any(f.discarded for s in converter.segments for f in s.frames):
+            raise GenerationError(f"{self.name}: output FIFO overflow outside MODE 1")
+        return converter
+
+    def write(self, folder, converter):
+        folder.mkdir(parents=True, exist_ok=True)
+        header = f"// generated by tests/cases/gen_cases.py, run {self.name}"
+        samples, replies = model.expected_streams(converter.segments)
+        stim = [header] + [f"{cycle:08x}{op:04x}{data & 0xFFFFFFFF:08x}"
+                           for cycle, op, data in self.ops()]
+        (folder / "stim.hex").write_text("\n".join(stim) + "\n")
+        for name, stream in (("samples.hex", samples), ("replies.hex", replies)):
+            lines = [header] + [f"{kind:02x}{word:08x}" for kind, word in stream]
+            (folder / name).write_text("\n".join(lines) + "\n")
+
+
+# shared steps
+
+def start(run, cycle=0, length=8, load=True, lag=None):
+    """Reset and table load; returns (RST_N=1 cycle, first cycle after the load)."""
+    release = run.reset(cycle, length)
+    if lag:
+        run.word(release, model.reg_write(model.LAG, lag), wait=True)
+    ready = run.load_tables(release) if load else release + CLOSED + 10
+    return release, ready
+
+
+def enable(run, cycle, lag=None):
+    words = [model.reg_write(model.LAG, lag)] if lag else []
+    words.append(model.reg_write(model.CTRL, 1))
+    return run.packets(cycle, words) + 2 * len(words) + PACKET_SPAN
+
+
+def restart(run, side, cycle):
+    """First rising edge at or after cycle that keeps the level rules."""
+    edges = sorted(run.edges[side])
+    if edges:
+        rise, high, _ = edges[-1]
+        cycle = max(cycle, rise + high + 3, rise + 128)
+    return cycle
+
+
+def cut(run, cycle):
+    """Drop every fs edge driven from cycle on."""
+    for side in run.edges:
+        run.edges[side] = [edge for edge in run.edges[side] if edge[0] < cycle]
+
+
+def out_events_between(run, first, last):
+    return [e for e in run.events("out") if first <= e <= last]
+
+
+def frames_of(converter):
+    return [frame for segment in converter.segments for frame in segment.frames]
+
+
+def unmuted(frames):
+    return [frame for frame in frames if not frame.muted]
+
+
+def episodes(updates, after, before):
+    """Unlocked updates between two edges and the mute run that follows them."""
+    chosen = [u for u in updates if after <= u.edge < before]
+    unlocked = [u for u in chosen if not u.locked]
+    if not unlocked:
+        return None
+    last = unlocked[-1]
+    following = [u for u in chosen if u.edge > last.edge]
+    muted = 1 + sum(1 for u in following if u.mute)
+    relocked = any(u.locked and not u.mute for u in following)
+    return len(unlocked), muted, relocked
+
+
+# runs
+
+def run_workload(tables):
+    run = Run("workload", 101, tables)
+    release, ready = start(run, lag=8)
+    period = period_of(192000)
+    first = release + CLOSED + 1
+    run.train("in", first, first + 48000, period)
+    run.train("out", first + 211, first + 48000, period)
+    enabled = enable(run, ready)
+    mark = enabled + 10
+    run.set_mark(mark)
+    run.samples(enabled, mark + 43000)
+    run.finish(mark + 43000)
+
+    def check(converter):
+        frames = frames_of(converter)
+        late = frames[6:]
+        bad = [f.number for f in late if f.muted or not f.locked]
+        if bad:
+            raise GenerationError(f"workload: frames {bad[:5]} muted or unlocked")
+        return f"{len(frames)} frames, all but the first 6 locked and unmuted"
+    return run, check
+
+
+def run_rates(tables, name, seed, rate_in, rate_out, length, lag=None):
+    run = Run(name, seed, tables)
+    release, ready = start(run, lag=lag)
+    first = release + CLOSED + 1
+    run.train("in", first, first + length, period_of(rate_in))
+    run.train("out", first + run.rng.randrange(100, 600), first + length, period_of(rate_out))
+    enabled = enable(run, ready)
+    run.samples(enabled, first + length)
+    run.finish(first + length)
+
+    def check(converter):
+        frames = frames_of(converter)
+        count = len(unmuted(frames))
+        if count < 20:
+            raise GenerationError(f"{name}: only {count} unmuted frames")
+        return f"{len(frames)} frames, {count} unmuted"
+    return run, check
+
+
+def run_backpressure(tables):
+    run = Run("backpressure", 105, tables)
+    release, ready = start(run, lag=8)
+    period = period_of(48000)
+    first = release + CLOSED + 1
+    length = 44000
+    run.train("in", first, first + length, period)
+    run.train("out", first + 1300, first + length, period)
+    enabled = enable(run, ready)
+    run.out_ready(enabled, 0x4CCD)
+
+    # constant registers only, so their replies do not depend on timing
+    cycle = enabled + 500
+    while cycle < first + length - 3000:
+        burst = [model.reg_read(model.ID)] + [model.reg_read(model.LAG)] * run.rng.randrange(0, 4)
+        run.packets(cycle, burst, quiet=False)
+        cycle += run.rng.randrange(1500, 4000)
+
+    counts = range(run.frame_count(enabled), run.frame_count(first + length))
+    chains = {count for count in counts if run.rng.random() < 0.35}
+    run.samples(enabled, first + length, chains=chains)
+    run.out_ready(first + length - 100, 0)
+    run.finish(first + length)
+
+    def check(converter):
+        frames = frames_of(converter)
+        waits = sum(1 for _, op, *_ in run.words if op == OP_WORD_WAIT) - LOAD_WORDS
+        return (f"{len(frames)} frames, {len(unmuted(frames))} unmuted, "
+                f"{len(chains)} input frames sent back to back, {waits} WORD_WAIT words")
+    return run, check
+
+
+def run_packets(tables):
+    run = Run("packets", 106, tables)
+    interpolation, decimation = tables
+    release = run.reset(0, 8)
+    every = [model.reg_read(address) for address in range(7)]
+    run.packets(release, every, quiet=False)
+    ready = run.load_tables(release)
+
+    first = release + 1500
+    length = 32000
+    run.train("in", first, first + length, 713)
+    run.train("out", first + 333, first + length, 714)
+
+    stopped_checks = [
+        0x84000000, 0xFF123456,
+        0x08ABCDEF, 0x7F000001,
+        model.reg_read(7), model.reg_read(0xFF), model.reg_write(7, 1),
+        model.reg_write(model.PERIOD_IN, 5), model.reg_write(model.PERIOD_OUT, 5),
+        model.reg_write(model.RATIO, 5), model.reg_write(model.ID, 0),
+        model.reg_write(model.LAG, 7), model.reg_write(model.LAG, 25),
+        model.reg_write(model.LAG, 0), model.reg_write(model.LAG, 31),
+        model.reg_write(model.LAG, 8), model.reg_read(model.LAG),
+        model.reg_write(model.LAG, 24), model.reg_read(model.LAG),
+        model.reg_write(model.LAG, 16), model.reg_read(model.LAG),
+        model.reg_write(model.LAG, 24), model.reg_read(model.LAG),
+        model.reg_write(model.LAG, 8), model.reg_read(model.LAG),
+        model.reg_write(model.CTRL, 0xFFFE), model.reg_read(model.CTRL),
+        model.table_addr(2, 0), model.table_addr(3, 17),
+        model.table_addr(1, 128), model.table_addr(1, 2047),
+        model.table_addr(1, 127), model.table_data(decimation[127]),
+        model.table_data(decimation[127]), model.table_addr(2, 5), model.table_data(0),
+        model.table_addr(0, 2047), model.table_data(interpolation[2047]), model.table_data(0),
+        model.reg_read(model.STATUS),
+        model.reg_write(model.STATUS, 0x0010), model.reg_read(model.STATUS),
+        model.reg_write(model.STATUS, 0x0007), model.reg_read(model.STATUS),
+    ]
+    cycle = enable(run, run.packet_groups(ready, stopped_checks))
+
+    running_checks = [
+        model.table_addr(0, 0), model.table_data(123), model.table_addr(2, 0),
+        model.table_addr(1, 200), model.table_data(0),
+        model.reg_read(model.STATUS), model.reg_write(model.STATUS, 0x0070),
+        model.reg_read(model.STATUS),
+    ]
+    run.packet_groups(cycle, running_checks)
+    cycle = run.packets(first + 12000, every) + 9000
+
+    # run cleared and a table write while a frame is busy
+    for event in out_events_between(run, cycle, cycle + 5000):
+        offered = event + model.UPDATE_DELAY + 40
+        if not any(abs(e - offered - 30) < 70 for e in run.events("in")):
+            break
+    else:
+        raise GenerationError("packets: no quiet place inside a busy frame")
+    busy_words = [model.reg_write(model.CTRL, 0), model.table_addr(0, 1000),
+                  model.table_data(0x7FFF), model.table_addr(3, 0)]
+    run.packets(offered, busy_words, quiet=False)
+    busy_frame = event
+
+    later = [model.reg_read(model.STATUS), model.table_addr(0, 1000),
+             model.table_data(interpolation[1000] + 64), model.reg_read(model.CTRL)]
+    cycle = enable(run, run.packet_groups(offered + 800, later))
+    run.packets(cycle + 6000, every + [model.reg_read(model.STATUS)])
+
+    run.samples(ready, first + length)
+    run.finish(first + length)
+
+    def check(converter):
+        replies = [w for s in converter.segments for w in s.replies]
+        codes = {(w >> 16) & 0xFF for w in replies if w >> 24 == model.TAG_ERROR}
+        if codes != {1, 2, 3, 4, 5, 6}:
+            raise GenerationError(f"packets: error codes {sorted(codes)}")
+        frame = [f for f in frames_of(converter) if f.event_edge == busy_frame]
+        if not frame:
+            raise GenerationError("packets: no frame busy while run is cleared")
+        reads = sum(1 for w in replies if w >> 24 == model.TAG_READ_REPLY)
+        return f"{len(replies)} replies, {reads} register reads, error codes 0x01 to 0x06"
+    return run, check
+
+
+def run_reset_traffic(tables):
+    run = Run("reset_traffic", 107, tables)
+    release, ready = start(run, lag=8)
+    period = period_of(192000)
+    rng = run.rng
+    tracker_reads = [model.reg_read(model.STATUS), model.reg_read(model.PERIOD_IN),
+                     model.reg_read(model.PERIOD_OUT)]
+
+    def segment(release, ready, length, lag=None):
+        first = restart(run, "in", release + CLOSED + 1)
+        run.train("in", first, first + length, period)
+        run.train("out", restart(run, "out", release + CLOSED + 150 + rng.randrange(400)),
+                  first + length, period)
+        return enable(run, max(ready, first), lag), first + length
+
+    def close(enabled, low, quiet_until=None):
+        run.packets(low - 1300, tracker_reads, before=(quiet_until or low) - 40)
+        cut(run, low - 2)
+        run.samples(enabled, low, tail=True)
+
+    # a lone reset while a frame is busy, a word offered as it ends
+    enabled, stop = segment(release, ready, 22000)
+    busy = out_events_between(run, stop - 4000, stop)[-2]
+    low = busy + model.UPDATE_DELAY + 150
+    close(enabled, low)
+    release = run.reset(low)
+    run.packets(release, [model.sample_word(3, 0x123456), model.reg_read(model.STATUS),
+                          model.reg_read(model.CTRL)], quiet=False)
+
+    # a reset while the output is held low
+    enabled, stop = segment(release, release + CLOSED + 10, 5500, lag=8)
+    busy = out_events_between(run, stop - 3000, stop)[-2]
+    stall = busy + model.UPDATE_DELAY + 20
+    low = stall + 400
+    close(enabled, low, quiet_until=stall)
+    run.out_ready(stall, HOLD_LOW)
+    release = run.reset(low)
+    run.out_ready(release + 2, 0)
+
+    # resets at random cycles
+    for _ in range(3):
+        enabled, stop = segment(release, release + CLOSED + 10, 5500, lag=8)
+        low = rng.randrange(stop - 1500, stop - 100)
+        close(enabled, low)
+        release = run.reset(low)
+
+    enabled, stop = segment(release, release + CLOSED + 10, 7500, lag=8)
+    run.samples(enabled, stop)
+    run.finish(stop)
+
+    def check(converter):
+        counts = [len(s.frames) for s in converter.segments[1:]]
+        if min(counts) < 1:
+            raise GenerationError(f"reset_traffic: frames per segment {counts}")
+        live = len(unmuted(converter.segments[1].frames))
+        return (f"{len(run.resets) - 1} resets, frames per segment {counts}, "
+                f"{live} unmuted in the first")
+    return run, check
+
+
+def run_reset_sync(tables):
+    run = Run("reset_sync", 108, tables)
+    release, ready = start(run, lag=8)
+    period = period_of(192000)
+    rng = run.rng
+    ready = max(ready, release + CLOSED + 10)
+    check_reads = [model.reg_read(model.PERIOD_IN), model.reg_read(model.PERIOD_OUT),
+                   model.reg_read(model.RATIO), model.reg_read(model.STATUS)]
+
+    for offset in range(1, 6):
+        first = restart(run, "in", release + CLOSED + 1)
+        length = 7600 if offset > 1 else 8000
+        run.train("in", first, first + length, period)
+        run.train("out", restart(run, "out", release + CLOSED + 450 + rng.randrange(300)),
+                  first + length, period)
+        enabled = enable(run, ready, lag=8 if offset > 1 else None)
+        if offset == 5:
+            run.samples(enabled, first + length)
+            break
+
+        # rst_n first low `offset` edges after the fs_in edge is driven and
+        # 5 - offset edges after the fs_out edge
+        in_rise = [r for r in run.rises("in") if r > first + length - 2000][0]
+        low = in_rise + offset - 1
+        out_rise = low + 1 - (5 - offset)
+        run.packets(low - 1300, check_reads[:2] + check_reads[3:], before=low - 40)
+        cut(run, in_rise)
+        run.edges["out"] = [e for e in run.edges["out"] if e[0] < out_rise - 400]
+        short = offset % 2 == 1
+        run.edge("in", in_rise, 5 if short else 356, lost=True)
+        run.edge("out", out_rise, 356 if short else 5, lost=True)
+        run.samples(enabled, low - 40)
+        release = run.reset(low)
+        run.packets(release, check_reads, quiet=False)
+        ready = release + CLOSED + 10
+    run.finish(first + length)
+
+    def check(converter):
+        counts = [len(s.frames) for s in converter.segments[1:]]
+        if min(counts) < 1:
+            raise GenerationError(f"reset_sync: frames per segment {counts}")
+        statuses = [w & 0xFFFF for s in converter.segments for w in s.replies
+                    if w >> 16 == (model.TAG_READ_REPLY << 8) | model.STATUS]
+        return (f"4 resets at offsets 1 to 4 from each frame sync, frames per segment "
+                f"{counts}, STATUS reads {[f'{v:#04x}' for v in statuses]}")
+    return run, check
+
+
+def run_track_events(tables):
+    run = Run("track_events", 109, tables)
+    release, ready = start(run, lag=8)
+    first = release + CLOSED + 1
+    out_period = period_of(192000)
+
+    step = run.train("in", first, first + 13000, period_of(48000))
+    stop = run.train("in", step, step + 10000, period_of(96000))
+    resume = stop + 5000
+    out_stop = run.train("in", resume, resume + 21000, period_of(96000))
+    run.train("out", first + 500, resume + 11000, out_period)
+    out_resume = restart(run, "out", resume + 11000 + 2000)
+    end = run.train("out", out_resume, out_stop, out_period)
+    enabled = enable(run, ready)
+    run.samples(enabled, end)
+    run.finish(end)
+
+    def check(converter):
+        updates = converter.segments[-1].updates
+        notes = []
+        peak = max(abs(u.error) for u in updates if step <= u.edge < stop) / model.PERIOD_UNIT
+        stepped = episodes(updates, step, stop)
+        notes.append(f"rate step: peak error {peak:.2f} input periods, "
+                     + ("unlocked" if stepped else "lock held"))
+        for name, after, before in (("fs_in stop", stop, resume + 11000),
+                                    ("fs_out stop", resume + 11000, end)):
+            found = episodes(updates, after, before)
+            if not found or found[1] != model.MUTE_FRAMES or not found[2]:
+                raise GenerationError(f"track_events: {name} gives {found}")
+            notes.append(f"{name}: {found[0]} unlocked updates, {found[1]} muted, relocked")
+        return "; ".join(notes)
+    return run, check
+
+
+def build_phase63(tables, period, offset):
+    run = Run("phase63", 110, tables)
+    release, ready = start(run, lag=8)
+    first = release + CLOSED + 1
+    in_end = run.train("in", first, first + 60 * period, period)
+    run.train("out", first + 250, first + 20 * period, period)
+    enabled = enable(run, ready)
+
+    # fs_out stopped for three periods, then restarted at a chosen distance
+    # behind fs_in: 63/64 of a period gives p = 63 and f = 0, and edges on
+    # the same cycle give the held phase 2^20 - 1
+    resume = first + 23 * period + offset
+    run.train("out", resume, first + 33 * period, period)
+    restart_at = first + 36 * period
+    run.train("out", restart_at, first + 58 * period, period)
+    run.samples(enabled, in_end)
+    run.finish(in_end + period)
+    return run
+
+
+def run_phase63(tables):
+    wanted = {(63, 0), (63, (1 << 14) - 1)}
+    for period in (704, 768, 640, 832):
+        for offset in (period * 63 // 64, period * 63 // 64 + 1):
+            run = build_phase63(tables, period, offset)
+            converter = model.Converter()
+            converter.run_events(run.model_events(0, 70))
+            seen = {(p, f) for frame in unmuted(frames_of(converter))
+                    for _, p, f in frame.positions if p == 63}
+            if wanted <= seen:
+                break
+        else:
+            continue
+        break
+    else:
+        raise GenerationError("phase63: no period and offset gives p = 63 with f = 0 and 2^14 - 1")
+
+    def check(converter):
+        hits = {}
+        for frame in unmuted(frames_of(converter)):
+            for _, p, f in frame.positions:
+                if p == 63:
+                    key = "f = 0" if f == 0 else "f = 16383" if f == 16383 else "other f"
+                    hits[key] = hits.get(key, 0) + 1
+        if hits.get("f = 0", 0) < 1 or hits.get("f = 16383", 0) < 1:
+            raise GenerationError(f"phase63: held samples at phase 63 {hits}")
+        return f"period {period}, offset {offset}, held samples at p = 63: {hits}"
+    return run, check
+
+
+def run_edge_words(tables):
+    run = Run("edge_words", 111, tables)
+    release, ready = start(run, lag=8)
+    period = period_of(192000)
+    first = release + CLOSED + 1
+    length = 30000
+    run.train("in", first, first + length, period)
+    run.train("out", first + 350, first + 16000, period)
+
+    # three fs_out edges 128 cycles apart: the second waits, the third is dropped
+    burst = first + 16000 + 400
+    for index in range(3):
+        run.edge("out", burst + 128 * index, 60)
+    run.train("out", burst + 256 + 1500, first + length, period)
+    enabled = enable(run, ready)
+
+    pins = []
+    in_events = [e for e in run.events("in") if e > first + 4500]
+    for channel, event in enumerate(in_events[:8]):
+        pins += [(event - 1, channel), (event + 1, channel)]
+    out_events = [e for e in run.events("out") if e > in_events[0]]
+    for channel, event in enumerate(out_events[:8]):
+        pins += [(event - 1, (channel + 2) % 8), (event + 1, (channel + 6) % 8)]
+    slip = run.frame_count(in_events[9] + 10)
+    skips = {(2, slip), (5, slip + 3), (5, slip + 4)}
+
+    status = [model.reg_read(model.STATUS)]
+    cycle = run.packets(burst + 2400, status)
+    cycle = run.packets(cycle + 100, [model.reg_write(model.STATUS, model.OVERRUN)] + status)
+    run.samples(enabled, first + length, pins=pins, skips=skips)
+    run.finish(first + length)
+
+    def check(converter):
+        frames = frames_of(converter)
+        numbers = [f.number for f in frames]
+        burst_numbers = [n for n, rise in enumerate(sorted(e[0] for e in run.edges["out"]), 1)
+                         if burst <= rise < burst + 300]
+        started = [n for n in burst_numbers if n in numbers]
+        if len(started) != 2:
+            raise GenerationError(f"edge_words: burst frames {burst_numbers}, started {started}")
+        late = [f for f in frames if f.number == started[1]][0]
+        if late.start_edge == late.event_edge + model.UPDATE_DELAY:
+            raise GenerationError("edge_words: second burst frame was not held pending")
+        realigned = [c for edge, c in converter.realigns if edge > in_events[0]]
+        if not realigned:
+            raise GenerationError("edge_words: no realign seen")
+        return (f"{len(pins)} words at event edges, slip kept on channel 2, realign on "
+                f"{realigned}, burst fs_out {burst_numbers}: {started} run, one dropped")
+    return run, check
+
+
+def run_overflow(tables):
+    run = Run("overflow", 112, tables)
+    release, ready = start(run, lag=8)
+    period = period_of(192000)
+    first = release + CLOSED + 1
+    length = 26000
+    run.train("in", first, first + length, period)
+    run.train("out", first + 420, first + length, period)
+    enabled = enable(run, ready)
+    run.set_mode(enabled, 1)
+
+    event = out_events_between(run, first + 17000, first + length)[0]
+    stall = event + model.UPDATE_DELAY + 680
+    run.out_ready(stall, HOLD_LOW)
+    run.out_ready(stall + 2200, 0)
+
+    status = [model.reg_read(model.STATUS)]
+    cycle = run.packets(stall + 2400, status)
+    run.packets(cycle + 100, [model.reg_write(model.STATUS, model.OVERFLOW)] + status)
+    run.samples(enabled, first + length)
+    run.finish(first + length)
+
+    def check(converter):
+        frames = frames_of(converter)
+        dropped = [f.number for f in frames if f.discarded]
+        replies = converter.segments[-1].replies
+        statuses = [w & 0xFFFF for w in replies
+                    if w >> 24 == model.TAG_READ_REPLY and (w >> 16) & 0xFF == model.STATUS]
+        if not dropped or not statuses[0] & model.OVERFLOW or statuses[1] & model.OVERFLOW:
+            raise GenerationError(f"overflow: discarded {dropped}, STATUS {statuses}")
+        return (f"frames {dropped} discarded in the stall, "
+                f"STATUS {statuses[0]:#06x} then {statuses[1]:#06x} after W1C")
+    return run, check
+
+
+def runs(tables):
+    return [
+        lambda: run_workload(tables),
+        lambda: run_rates(tables, "rates_44k1_48k", 102, 44100, 48000, 85000, lag=8),
+        lambda: run_rates(tables, "rates_32k_192k", 103, 32000, 192000, 24500, lag=8),
+        lambda: run_rates(tables, "rates_192k_32k", 104, 192000, 32000, 121000),
+        lambda: run_backpressure(tables),
+        lambda: run_packets(tables),
+        lambda: run_reset_traffic(tables),
+        lambda: run_reset_sync(tables),
+        lambda: run_track_events(tables),
+        lambda: run_phase63(tables),
+        lambda: run_edge_words(tables),
+        lambda: run_overflow(tables),
+    ]
+
+
+def generate(output=CASES, tables_path=CASES / "tables.txt", quiet=False):
+    prototype, decimation = model.load_tables(tables_path)
+    tables = (model.table_order(prototype), decimation)
+    total = 0
+    saturated = [0, 0]
+    for build in runs(tables):
+        run, check = build()
+        converter = run.evaluate()
+        note = check(converter)
+        run.write(Path(output) / run.name, converter)
+        total += run.end
+        saturated = [a + b for a, b in zip(saturated, converter.saturations)]
+        if not quiet:
+            frames = frames_of(converter)
+            live = sum(1 for f in frames if any(w & 0xFFFFFF for w in f.words))
+            print(f"{run.name:16s} {run.end:7d} cycles {len(frames):4d} frames "
+                  f"{live:4d} nonzero  {note}")
+    if not all(saturated):
+        raise GenerationError(f"no saturation reached (held, output) {saturated}")
+    if not quiet:
+        print(f"total {total} cycles, saturated held samples {saturated[0]}, "
+              f"saturated outputs {saturated[1]}")
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--output", default=str(CASES))
+    parser.add_argument("--tables", default=str(CASES / "tables.txt"))
+    args = parser.parse_args()
+    try:
+        generate(args.output, args.tables)
+    except GenerationError as error:
+        sys.exit(f"gen_cases: {error}")
+
+
+if __name__ == "__main__":
+    main()
