@@ -40,6 +40,9 @@ module mac_lane (
     localparam logic [45:0] INTERP_CORRECTION = 46'h3F80_0080_8000;
     localparam logic [59:0] DECIM_CORRECTION = 60'hFF0_0000_1080_0000;
 
+    localparam logic [45:0] INTERP_ROUNDING = 46'd512;
+    localparam logic [59:0] DECIM_ROUNDING = 60'd67108864;
+
     localparam logic [63:0] LOWER_HALF = 64'h0000_0000_0FFF_FFFF;
     localparam logic [63:0] UPPER_HALF = 64'h00FF_FFFF_F000_0000;
 
@@ -116,7 +119,9 @@ module mac_lane (
     logic [45:0] interp_loop_sum;
     logic [45:0] interp_loop_carry;
 
-    assign interp_base = interp_first_line[1] ? '0 : interp_acc_q;
+    // A restart loads the rounding constant 2^9 rather than zero, so the
+    // held sample needs no adder after the loop.
+    assign interp_base = interp_first_line[1] ? INTERP_ROUNDING : interp_acc_q;
     assign interp_loop_sum = interp_base ^ interp_sum_q ^ interp_carry_q;
     assign interp_loop_carry = interp_majority(interp_base, interp_sum_q, interp_carry_q) << 1;
 
@@ -132,7 +137,7 @@ module mac_lane (
     logic [35:0] held_scaled;
     logic [27:0] held_saturated;
 
-    assign held_scaled = 36'((interp_acc_q + 46'd512) >> 10);
+    assign held_scaled = interp_acc_q[45:10];
 
     always_comb begin
         if (held_scaled[35:27] == '0 || held_scaled[35:27] == '1) begin
@@ -376,7 +381,9 @@ module mac_lane (
     logic [59:0] acc_sum;
     logic [59:0] acc_carry;
 
-    assign acc_base = decim_first_line[5] ? '0 : acc_q;
+    // A restart loads the rounding constant 2^26 rather than zero, so the
+    // output sample needs no adder after the loop.
+    assign acc_base = decim_first_line[5] ? DECIM_ROUNDING : acc_q;
     assign acc_sum = acc_base ^ product_sum_q ^ product_carry_q;
     assign acc_carry = decim_majority(acc_base, product_sum_q, product_carry_q) << 1;
 
@@ -392,7 +399,7 @@ module mac_lane (
     logic [32:0] output_scaled;
     logic [23:0] output_saturated;
 
-    assign output_scaled = 33'((acc_q + 60'd67108864) >> 27);
+    assign output_scaled = acc_q[59:27];
 
     always_comb begin
         if (output_scaled[32:23] == '0 || output_scaled[32:23] == '1) begin
