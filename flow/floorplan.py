@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+"""Outline, macro places, pins and channel blockages of asrc, sized from the synthesized netlist."""
+
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = 0.52
+ASPECT = 4.0
+HALO = 20.0
+# Die margins are whole sites and whole rows, so the rows start exactly on the core edge.
+DIE_MARGIN_X = 10.08
+DIE_MARGIN_Y = 11.34
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+MOUTH_WIDTH = 40.0
+
+# Flops are swapped for their scan twins at the floorplan, so they count at that area.
+SCAN_TWIN = {
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+}
+
+# Macro roles: column, place in the stack and which way the pin edge faces
+MACROS = [
+    ("u_lane0.u_dh_even", "west", "north", "south"),
+    ("u_lane0.u_dh_odd", "west", "south", "north"),
+    ("u_lane1.u_dh_even", "east", "north", "south"),
+    ("u_lane1.u_dh_odd", "east", "south", "north"),
+    ("u_coef.u_ram_even", "centre", "north", "south"),
+    ("u_coef.u_ram_odd", "centre", "upper_middle", "north"),
+    ("u_hist.u_ram", "centre", "lower_middle", "south"),
+    ("u_coef.u_ram_dec", "centre", "south", "north"),
+]
+
+NORTH_PINS = ["in_valid"] + [f"in_data[{bit}]" for bit in range(32)] + ["in_ready", "fs_in", "fs_out"]
+SOUTH_PINS = ["out_valid"] + [f"out_data[{bit}]" for bit in range(32)] + ["out_ready"]
+WEST_PINS = (
+    [name for chain in range(4) for name in (f"scan_in[{chain}]", f"scan_out[{chain}]")]
+    + ["test_mode", "scan_en", "clk", "rst_n"]
+    + [name for chain in range(4, 8) for name in (f"scan_in[{chain}]", f"scan_out[{chain}]")]
+)
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 3)
+
+
+def snap_down(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 3)
+
+
+def liberty_areas(paths):
+    areas = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r'cell\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*area\s*:\s*([\d.]+)', text):
+            areas[match.group(1)] = float(match.group(2))
+    return areas
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"MACRO\s+(\S+)(.*?)END\s+\1", text, re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    pattern = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[\w$]+)\s*\(", re.M)
+    instances = [(master, name.lstrip("\\")) for master, name in pattern.findall(text)]
+    # The floorplan gives every tie load a tie cell of its own, so ties count once per load.
+    tie_nets = re.findall(r"^\s*(sg13g2_tie(?:hi|lo))\s+\S+\s*\(\s*\.L_(?:HI|LO)\(\s*(\S+?)\s*\)", text, re.M)
+    tie_loads = [(master, len(re.findall(r"\(\s*" + re.escape(net) + r"\s*\)", text)) - 1) for master, net in tie_nets]
+    return instances, tie_loads
+
+
+def find_macro(instances, role):
+    # Hierarchy separators differ between frontends, so match on both.
+    wanted = re.compile(re.escape(role).replace(r"\.", r"[./]") + r"[./]u_macro$")
+    found = [(master, name) for master, name in instances if master.startswith("RM_IHPSG13_") and wanted.search(name)]
+    if len(found) != 1:
+        sys.exit(f"floorplan: expected one macro for {role}, found {len(found)}")
+    return found[0]
+
+
+def spread(names, start, end, step):
+    if not names:
+        return {}
+    pitch = (end - start) / len(names)
+    return {name: snap(start + pitch * (index + 0.5), step) for index, name in enumerate(names)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    instances, tie_loads = read_netlist(args.netlist)
+    areas = liberty_areas(args.liberty)
+    sizes = lef_sizes(args.lef)
+    if not instances:
+        sys.exit(f"floorplan: no cells in {args.netlist}")
+
+    # Cell and macro area
+    cell_area = 0.0
+    buffers = 0
+    for master, _ in instances:
+        if master.startswith("RM_IHPSG13_"):
+            continue
+        if master.startswith("sg13g2_buf_"):
+            buffers += 1
+            continue
+        counted = SCAN_TWIN.get(master, master)
+        if counted not in areas:
+            sys.exit(f"floorplan: no Liberty area for {counted}")
+        cell_area += areas[counted]
+
+    for master, loads in tie_loads:
+        cell_area += (loads - 1) * areas[master]
+
+    placed = []
+    for role, column, stack, facing in MACROS:
+        master, name = find_macro(instances, role)
+        if master not in sizes:
+            sys.exit(f"floorplan: no LEF size for {master}")
+        placed.append({"role": role, "instance": name, "master": master, "column": column,
+                       "stack": stack, "facing": facing, "size": sizes[master]})
+    macro_area = sum(macro["size"][0] * macro["size"][1] for macro in placed)
+
+    # Outline
+    core_area = (cell_area + macro_area) / UTILIZATION
+    height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
+    width = snap(ASPECT * height, SITE_WIDTH)
+    core = (DIE_MARGIN_X, DIE_MARGIN_Y, round(DIE_MARGIN_X + width, 3), round(DIE_MARGIN_Y + height, 3))
+    die = (0.0, 0.0, round(core[2] + DIE_MARGIN_X, 3), round(core[3] + DIE_MARGIN_Y, 3))
+    left, bottom, right, top = core
+
+    # Columns
+    macro_width = max(macro["size"][0] for macro in placed)
+    gap = (width - 3 * macro_width) / 2
+    if gap < 2 * HALO + 50:
+        sys.exit(f"floorplan: gap columns of {gap:.1f} um leave no room for logic")
+    column_x = {
+        "west": left,
+        "centre": snap(left + macro_width + gap, SITE_WIDTH),
+        "east": round(right - macro_width, 3),
+    }
+
+    # Stack heights
+    centre = {macro["stack"]: macro for macro in placed if macro["column"] == "centre"}
+    stacked = sum(macro["size"][1] for macro in centre.values())
+    channel = (height - stacked - 4 * HALO) / 2
+    if channel < 20:
+        sys.exit(f"floorplan: centre channels of {channel:.1f} um are too short")
+    north_y = top - centre["north"]["size"][1]
+    upper_middle_y = north_y - 2 * HALO - channel - centre["upper_middle"]["size"][1]
+    lower_middle_y = upper_middle_y - centre["lower_middle"]["size"][1]
+    stack_y = {"north": None, "south": bottom, "upper_middle": upper_middle_y, "lower_middle": lower_middle_y}
+
+    for macro in placed:
+        macro_w, macro_h = macro["size"]
+        x = column_x[macro["column"]]
+        y = top - macro_h if macro["stack"] == "north" else stack_y[macro["stack"]]
+        # LEF pins sit on the lower edge, so R0 faces them south and MX faces them north.
+        macro["orientation"] = "R0" if macro["facing"] == "south" else "MX"
+        macro["box"] = [round(x, 3), round(y, 3), round(x + macro_w, 3), round(y + macro_h, 3)]
+
+    # Channels and mouth blockages
+    centre_left = column_x["centre"]
+    centre_right = round(centre_left + macro_width, 3)
+    north_box = centre["north"]["box"]
+    upper_box = centre["upper_middle"]["box"]
+    lower_box = centre["lower_middle"]["box"]
+    south_box = centre["south"]["box"]
+    channels = {
+        "upper": [centre_left, round(upper_box[3] + HALO, 3), centre_right, round(north_box[1] - HALO, 3)],
+        "lower": [centre_left, round(south_box[3] + HALO, 3), centre_right, round(lower_box[1] - HALO, 3)],
+    }
+    mouths = []
+    for box in channels.values():
+        mouths.append([box[0], box[1], round(box[0] + MOUTH_WIDTH, 3), box[3]])
+        mouths.append([round(box[2] - MOUTH_WIDTH, 3), box[1], box[2], box[3]])
+
+    # Pins
+    west_gap = (round(left + macro_width + HALO, 3), round(centre_left - HALO, 3))
+    west_macros = [macro["box"] for macro in placed if macro["column"] == "west"]
+    west_span = (max(box[3] for box in west_macros if box[1] <= bottom + 1) + HALO,
+                 min(box[1] for box in west_macros if box[3] >= top - 1) - HALO)
+    pins = {}
+    for name, x in spread(NORTH_PINS, *west_gap, SITE_WIDTH).items():
+        pins[name] = {"edge": "north", "layer": "Metal2", "location": [x, die[3]]}
+    for name, x in spread(SOUTH_PINS, *west_gap, SITE_WIDTH).items():
+        pins[name] = {"edge": "south", "layer": "Metal2", "location": [x, die[1]]}
+    for name, y in spread(WEST_PINS, *west_span, 0.42).items():
+        pins[name] = {"edge": "west", "layer": "Metal3", "location": [die[0], y]}
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    plan = {
+        "utilization": UTILIZATION, "aspect": ASPECT, "halo": HALO,
+        "cell_area_um2": round(cell_area, 1), "macro_area_um2": round(macro_area, 1),
+        "buffers_left_out": buffers, "die": list(die), "core": list(core),
+        "columns": {"west": [left, left + macro_width], "west_gap": list(west_gap),
+                    "centre": [centre_left, centre_right],
+                    "east_gap": [round(centre_right + HALO, 3), round(column_x["east"] - HALO, 3)],
+                    "east": [column_x["east"], right]},
+        "macros": placed, "channels": channels, "mouths": mouths, "pins": pins,
+    }
+    (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
+
+    (out / "outline.mk").write_text(
+        f"export DIE_AREA = {' '.join(f'{value:.3f}' for value in die)}\n"
+        f"export CORE_AREA = {' '.join(f'{value:.3f}' for value in core)}\n"
+    )
+
+    lines = ["# Macros"]
+    for macro in placed:
+        lines.append(f"place_macro -macro_name {{{macro['instance']}}} -location {{{macro['box'][0]} {macro['box'][1]}}} "
+                     f"-orientation {macro['orientation']} -exact")
+    lines += ["", "# Pins"]
+    for name, pin in pins.items():
+        size = "0.2 1.0" if pin["layer"] == "Metal2" else "1.0 0.2"
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {pin['layer']} -location {{{pin['location'][0]} {pin['location'][1]}}} "
+                     f"-pin_size {{{size}}} -force_to_die_boundary")
+    lines += ["", "# Channel mouths",
+              "# Soft blockages keep the placer from filling the channel ends, where global routing overflows first."]
+    lines.append("set block [ord::get_db_block]")
+    for box in mouths:
+        dbu = " ".join(f"[ord::microns_to_dbu {value}]" for value in box)
+        lines.append(f"[odb::dbBlockage_create $block {dbu}] setSoft")
+    (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
+
+    print(f"cell area {cell_area:.0f} um2 (scan flops, {buffers} buffers left out), macro area {macro_area:.0f} um2")
+    print(f"core {width:.2f} x {height:.2f} um at {core[0]:.2f} {core[1]:.2f}, die {die[2]:.2f} x {die[3]:.2f} um")
+    print(f"gap columns {gap:.1f} um, centre channels {channel:.1f} um")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,4 @@
+source flow/flow_checks.tcl
+check_macros
+check_constraints floorplan
+source flow/scan_replace.tcl

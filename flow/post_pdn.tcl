@@ -1,0 +1,2 @@
+source flow/flow_checks.tcl
+check_supplies -floorplanning
