@@ -8,6 +8,8 @@ import sys
 from fractions import Fraction
 from pathlib import Path
 
+import numpy as np
+
 CASES = Path(__file__).resolve().parent
 sys.path.insert(0, str(CASES.parent.parent / "model"))
 
@@ -410,6 +412,180 @@ def episodes(updates, after, before):
     return len(unlocked), muted, relocked
 
 
+# decimator sums on a rounding step
+
+# A few outputs get one input sample chosen so that their decimator sum lies
+# within a few LSBs of a rounding step. A fault in a low bit of the sum then
+# changes the output, which on ordinary data it almost never does.
+
+class Recorder(model.Converter):
+    """Converter that also keeps every ring write and the update and rings of every frame."""
+
+    def __init__(self):
+        super().__init__()
+        self.writes = []
+        self.started = {}
+
+    def _sample(self, word, edge):
+        super()._sample(word, edge)
+        channel = word >> 24
+        self.writes.append((edge, channel, (self.write_index[channel] - 1) % model.RING_SIZE))
+
+    def _start_frame(self, job, edge):
+        update, _, rings = job
+        self.started[self.frame_index] = (update, rings)
+        super()._start_frame(job, edge)
+
+
+def held_taps(prototype, point):
+    """Ring indices and coefficients of the held sample at a position."""
+    count, phase, fraction = point >> 32, (point >> 26) & 63, (point >> 12) & 0x3FFF
+    taps, coefficients = [], []
+    for k in range(model.TAPS):
+        low, high = prototype[64 * k + phase], prototype[64 * k + phase + 1]
+        taps.append((count - k) % model.RING_SIZE)
+        coefficients.append(low + (((high - low) * fraction) >> 14))
+    return taps, coefficients
+
+
+def decimator_sum(converter, channel, frame):
+    history = converter.history[channel]
+    newest = 4 * frame - 1
+    total = 0
+    for k, tap in enumerate(converter.decimation):
+        for index in (newest - k, newest - 255 + k):
+            if index >= 0:
+                total += tap * history[index]
+    return total
+
+
+def rounding_residue(total):
+    return (total + (1 << 26)) % (1 << 27)
+
+
+def sample_dependence(recorder, channel, frame, accept, index):
+    """Held samples of the window of frame that read the sample written at accept.
+
+    Returns (decimation weight, sum before rounding, coefficient) for each.
+    """
+    prototype = recorder._prototype()
+    rewrites = [edge for edge, c, i in recorder.writes
+                if c == channel and i == index and edge > accept]
+    newest = 4 * frame - 1
+    found = []
+    for earlier in range(max(0, frame - 64), frame):
+        update, rings = recorder.started[earlier]
+        if not accept < update.edge or any(edge < update.edge for edge in rewrites):
+            continue
+        ring = rings[channel]
+        for held in range(model.HELD_PER_FRAME):
+            point = (update.position + held * update.step) & model.POSITION_MASK
+            taps, coefficients = held_taps(prototype, point)
+            if index not in taps:
+                continue
+            age = newest - (4 * earlier + held)
+            weight = recorder.decimation[age if age < 128 else 255 - age]
+            total = sum(ring[t] * c for t, c in zip(taps, coefficients))
+            found.append((weight, total, coefficients[taps.index(index)]))
+    return found
+
+
+def best_value(dependence, old, residue, high, span=1 << 22):
+    """Sample value in -span..span-1 that puts the residue lowest, or highest with high."""
+    top = 1 << 37
+    low_x, high_x = -span, span - 1
+    terms = []
+    for weight, total, coefficient in dependence:
+        constant = total - coefficient * old + 512
+        held = model.saturate((total + 512) >> 10, 28)
+        if coefficient == 0:
+            continue
+
+        # Keep every held sample off its saturation, except one that stays
+        # saturated over the whole span and so only shifts the residue.
+        least, most = -top - constant, top - 1 - constant
+        magnitude = abs(coefficient)
+        if coefficient < 0:
+            least, most = -most, -least
+        first, last = -(-least // magnitude), most // magnitude
+        if last < -span or first >= span:
+            residue += weight * (model.saturate(constant >> 10, 28) - held)
+            continue
+        low_x, high_x = max(low_x, first), min(high_x, last)
+        terms.append((weight, constant, coefficient, held))
+    if low_x > high_x:
+        return None
+
+    # with x = 1024 u + v, each held sample moves by its coefficient per step of u
+    offsets = np.arange(1024, dtype=np.int64)
+    base = np.full(1024, residue, dtype=np.int64)
+    step = 0
+    for weight, constant, coefficient, held in terms:
+        base += weight * (((constant + coefficient * offsets) >> 10) - held)
+        step += weight * coefficient
+    base %= 1 << 27
+    units = np.arange(-(-low_x // 1024), (high_x - 1023) // 1024 + 1, dtype=np.int64)
+    if not len(units):
+        return None
+    grid = (base[None, :] + (step % (1 << 27)) * units[:, None]) % (1 << 27)
+    best = int(np.argmax(grid) if high else np.argmin(grid))
+    unit, offset = divmod(best, 1024)
+    return int(units[unit]) * 1024 + offset, int(grid.flat[best])
+
+
+def round_on_step(run, targets):
+    """Choose one sample of each target's channel so that the decimator sum of
+    the target frame lies just above a rounding step (high: just below).
+
+    targets are (frame index, channel, high) in the last segment, one per channel.
+    """
+    recorder = Recorder()
+    recorder.run_events(run.model_events(0, 70))
+    accepts = {}
+    for position, (cycle, op, word, order) in enumerate(run.words):
+        if op == OP_WORD and word >> 24 < model.CHANNELS:
+            accepts[(cycle + 1, word >> 24)] = position
+    reset_edge = recorder.segments[-1].reset_edge
+    for frame, channel, high in targets:
+        residue = rounding_residue(decimator_sum(recorder, channel, frame))
+        first_edge = recorder.started[max(0, frame - 40)][0].edge
+        last_edge = recorder.started[frame - 8][0].edge
+        candidates = [(edge, index) for edge, c, index in recorder.writes
+                      if c == channel and first_edge < edge < last_edge and edge > reset_edge
+                      and (edge, c) in accepts]
+        best = None
+        stride = max(1, len(candidates) // 8)
+        ordered = [candidates[i] for start in range(stride)
+                   for i in range(start, len(candidates), stride)]
+        for edge, index in ordered:
+            if best and (best[0] >= (1 << 27) - 16 if high else best[0] <= 16):
+                break
+            position = accepts[(edge, channel)]
+            old = model.signed(run.words[position][2], 24)
+            dependence = sample_dependence(recorder, channel, frame, edge, index)
+            if not dependence:
+                continue
+            found = best_value(dependence, old, residue, high)
+            if found and (best is None or (found[1] > best[0] if high else found[1] < best[0])):
+                best = (found[1], found[0], position)
+        if best is None:
+            raise GenerationError(f"{run.name}: no sample to set for frame {frame} "
+                                  f"channel {channel}")
+        cycle, op, _, order = run.words[best[2]]
+        run.words[best[2]] = (cycle, op, model.sample_word(channel, best[1]), order)
+
+
+def residues_of(converter, targets):
+    """Residues of the target sums in a finished model run, None where the output saturates."""
+    residues = []
+    for frame, channel, _ in targets:
+        total = decimator_sum(converter, channel, frame)
+        output = (total + (1 << 26)) >> 27
+        saturated = model.saturate(output, 24) != output
+        residues.append(None if saturated else rounding_residue(total))
+    return residues
+
+
 # runs
 
 def run_workload(tables):
@@ -423,6 +599,8 @@ def run_workload(tables):
     mark = enabled + 10
     run.set_mark(mark)
     run.samples(enabled, mark + 43000)
+    targets = [(46 + 2 * channel, channel, False) for channel in range(model.CHANNELS)]
+    round_on_step(run, targets)
     run.finish(mark + 43000)
 
     def check(converter):
@@ -431,11 +609,15 @@ def run_workload(tables):
         bad = [f.number for f in late if f.muted or not f.locked]
         if bad:
             raise GenerationError(f"workload: frames {bad[:5]} muted or unlocked")
-        return f"{len(frames)} frames, all but the first 6 locked and unmuted"
+        residues = residues_of(converter, targets)
+        if None in residues or max(residues) >= 64:
+            raise GenerationError(f"workload: decimator sums {residues} above the rounding step")
+        return (f"{len(frames)} frames, all but the first 6 locked and unmuted, "
+                f"sums {residues} above a rounding step")
     return run, check
 
 
-def run_rates(tables, name, seed, rate_in, rate_out, length, lag=None):
+def run_rates(tables, name, seed, rate_in, rate_out, length, lag=None, rounding=None):
     run = Run(name, seed, tables)
     release, ready = start(run, lag=lag)
     first = release + CLOSED + 1
@@ -443,6 +625,11 @@ def run_rates(tables, name, seed, rate_in, rate_out, length, lag=None):
     run.train("out", first + run.rng.randrange(100, 600), first + length, period_of(rate_out))
     enabled = enable(run, ready)
     run.samples(enabled, first + length)
+    targets = []
+    if rounding:
+        first_frame, high = rounding
+        targets = [(first_frame + c, c, high) for c in range(model.CHANNELS)]
+        round_on_step(run, targets)
     run.finish(first + length)
 
     def check(converter):
@@ -450,7 +637,14 @@ def run_rates(tables, name, seed, rate_in, rate_out, length, lag=None):
         count = len(unmuted(frames))
         if count < 20:
             raise GenerationError(f"{name}: only {count} unmuted frames")
-        return f"{len(frames)} frames, {count} unmuted"
+        if not targets:
+            return f"{len(frames)} frames, {count} unmuted"
+        residues = residues_of(converter, targets)
+        distances = [None if r is None else (1 << 27) - r if high else r for r in residues]
+        if None in distances or max(distances) > 64:
+            raise GenerationError(f"{name}: decimator sums {residues} off the rounding step")
+        side = "below" if high else "above"
+        return f"{len(frames)} frames, {count} unmuted, sums {distances} {side} a rounding step"
     return run, check
 
 
@@ -688,12 +882,41 @@ def run_track_events(tables):
     out_resume = restart(run, "out", resume + 11000 + 2000)
     end = run.train("out", out_resume, out_stop, out_period)
     enabled = enable(run, ready)
+
+    # LAG goes from 8 to 24 just before fs_in is first found missing, so the
+    # error of that update is large as well, and its fs_out edge comes 60
+    # cycles late. A restart of the filters there would load a period far
+    # from the filtered one, which the register reads then show.
+    trial = model.Converter()
+    trial.run_events(run.model_events(0, 70))
+    missing = next(u.edge for u in trial.segments[-1].updates if u.missing_in and u.edge > stop)
+    rise = missing - SYNC_DELAY
+    original = next(e for e in run.edges["out"] if e[0] == rise)
+    run.edges["out"].remove(original)
+    run.edge("out", rise + 60, original[1])
+    previous = max(e for e in run.events("out") if e < missing)
+    run.packets(previous, [model.reg_write(model.LAG, 24)], before=missing + 60)
+    tracker_reads = [model.reg_read(model.PERIOD_OUT), model.reg_read(model.PERIOD_IN)]
+    cycle = run.packets(missing + 60, tracker_reads)
+    run.packets(cycle + 3 * int(out_period), tracker_reads)
+
     run.samples(enabled, end)
     run.finish(end)
 
     def check(converter):
         updates = converter.segments[-1].updates
         notes = []
+        found = [u for u in updates if u.edge == missing + 60]
+        if not found or not found[0].missing_in or abs(found[0].error) < 4 * model.PERIOD_UNIT:
+            raise GenerationError("track_events: no large error at the first missing fs_in")
+        raw = missing + 60 - previous
+        replies = converter.segments[-1].replies
+        periods = [w & 0xFFFF for w in replies
+                   if w >> 24 == model.TAG_READ_REPLY and (w >> 16) & 0xFF == model.PERIOD_OUT]
+        if not periods or abs(periods[0] - raw) < 16:
+            raise GenerationError(f"track_events: PERIOD_OUT {periods} too close to the gap {raw}")
+        notes.append(f"missing fs_in with error {found[0].error / model.PERIOD_UNIT:.1f} periods, "
+                     f"PERIOD_OUT {periods} against the last gap {raw}")
         peak = max(abs(u.error) for u in updates if step <= u.edge < stop) / model.PERIOD_UNIT
         stepped = episodes(updates, step, stop)
         notes.append(f"rate step: peak error {peak:.2f} input periods, "
@@ -772,6 +995,13 @@ def run_edge_words(tables):
     for index in range(3):
         run.edge("out", burst + 128 * index, 60)
     run.train("out", burst + 256 + 1500, first + length, period)
+
+    # one more edge 200 cycles after a late one, so that a frame with live
+    # data starts from pending right at the end of the frame before it
+    doubled = min(e for e in run.edges["out"] if e[0] > first + 24000)
+    run.edges["out"].remove(doubled)
+    run.edge("out", doubled[0], 60)
+    run.edge("out", doubled[0] + 200, 60)
     enabled = enable(run, ready)
 
     pins = []
@@ -804,8 +1034,13 @@ def run_edge_words(tables):
         realigned = [c for edge, c in converter.realigns if edge > in_events[0]]
         if not realigned:
             raise GenerationError("edge_words: no realign seen")
+        follower = [f for f in frames if f.event_edge == doubled[0] + 200 + SYNC_DELAY]
+        if (not follower or follower[0].muted or not any(w & 0xFFFFFF for w in follower[0].words)
+                or follower[0].start_edge == follower[0].event_edge + model.UPDATE_DELAY):
+            raise GenerationError("edge_words: the doubled fs_out edge gives no live pending frame")
         return (f"{len(pins)} words at event edges, slip kept on channel 2, realign on "
-                f"{realigned}, burst fs_out {burst_numbers}: {started} run, one dropped")
+                f"{realigned}, burst fs_out {burst_numbers}: {started} run, one dropped, "
+                f"frame {follower[0].number} live from pending")
     return run, check
 
 
@@ -814,7 +1049,7 @@ def run_overflow(tables):
     release, ready = start(run, lag=8)
     period = period_of(192000)
     first = release + CLOSED + 1
-    length = 26000
+    length = 29000
     run.train("in", first, first + length, period)
     run.train("out", first + 420, first + length, period)
     enabled = enable(run, ready)
@@ -827,7 +1062,17 @@ def run_overflow(tables):
 
     status = [model.reg_read(model.STATUS)]
     cycle = run.packets(stall + 2400, status)
-    run.packets(cycle + 100, [model.reg_write(model.STATUS, model.OVERFLOW)] + status)
+    cycle = run.packets(cycle + 100, [model.reg_write(model.STATUS, model.OVERFLOW)] + status)
+
+    # The sink is held off over two accepted frames, then lets exactly 6
+    # words go before the next start and 1 more before the one after. Those
+    # two frames find 10 and 9 words in the FIFO and must be dropped whole.
+    starts = [e + model.UPDATE_DELAY for e in out_events_between(run, cycle + 200, first + length)]
+    run.out_ready(starts[0] - 34, HOLD_LOW)
+    for start_edge, count in ((starts[2], 6), (starts[3], 1)):
+        run.out_ready(start_edge - 60, 0)
+        run.out_ready(start_edge - 60 + count, HOLD_LOW)
+    run.out_ready(starts[3] + 100, 0)
     run.samples(enabled, first + length)
     run.finish(first + length)
 
@@ -839,7 +1084,13 @@ def run_overflow(tables):
                     if w >> 24 == model.TAG_READ_REPLY and (w >> 16) & 0xFF == model.STATUS]
         if not dropped or not statuses[0] & model.OVERFLOW or statuses[1] & model.OVERFLOW:
             raise GenerationError(f"overflow: discarded {dropped}, STATUS {statuses}")
-        return (f"frames {dropped} discarded in the stall, "
+        held = [f for f in frames if f.start_edge in starts[:4]]
+        pattern = [f.discarded for f in held]
+        if pattern != [False, False, True, True] or any(f.muted for f in held):
+            raise GenerationError(f"overflow: frames held off give {pattern}")
+        if any(all(w & 0xFFFFFF == 0 for w in f.words) for f in held):
+            raise GenerationError("overflow: a frame held off has only zero samples")
+        return (f"frames {dropped} discarded in the stall and at 10 and 9 words, "
                 f"STATUS {statuses[0]:#06x} then {statuses[1]:#06x} after W1C")
     return run, check
 
@@ -847,9 +1098,11 @@ def run_overflow(tables):
 def runs(tables):
     return [
         lambda: run_workload(tables),
-        lambda: run_rates(tables, "rates_44k1_48k", 102, 44100, 48000, 85000, lag=8),
+        lambda: run_rates(tables, "rates_44k1_48k", 102, 44100, 48000, 85000, lag=8,
+                          rounding=(20, False)),
         lambda: run_rates(tables, "rates_32k_192k", 103, 32000, 192000, 24500, lag=8),
-        lambda: run_rates(tables, "rates_192k_32k", 104, 192000, 32000, 121000),
+        lambda: run_rates(tables, "rates_192k_32k", 104, 192000, 32000, 121000,
+                          rounding=(20, True)),
         lambda: run_backpressure(tables),
         lambda: run_packets(tables),
         lambda: run_reset_traffic(tables),
