@@ -1,0 +1,61 @@
+Integration notes
+=================
+
+``asrc`` is one flat hard block with a single clock. The chip places it
+between the receiver bank (north) and the output port block (south), and
+both abut it. This note lists what the chip has to provide and what it gets.
+Behaviour at the ports is in the interface specification.
+
+Ports and budgets
+-----------------
+
+All budgets hold in functional mode at the slow corner and count from the
+mean clock arrival at the block's registers. Minimum delays are zero.
+
+=================== === ===== ==================================================
+ports               dir edge  outside the block
+=================== === ===== ==================================================
+clk                 in  west  7.30 ns functional, 20.0 ns scan shift
+rst_n               in  west  arrives within 3.6 ns, synchronous
+in_valid, in_data   in  north arrive within 3.3 ns
+in_ready            out north needed 3.3 ns before the edge
+fs_in, fs_out       in  north asynchronous, synchronized inside
+out_ready           in  south arrives within 2.9 ns
+out_valid, out_data out south needed 2.9 ns before the edge
+test_mode, scan_en  in  west  static in functional use; scan_en 8.0 ns in shift
+scan_in[7:0]        in  west  8.0 ns in shift
+scan_out[7:0]       out west  needed 8.0 ns before the edge in shift
+=================== === ===== ==================================================
+
+The block's timing assumes that every input is driven by an
+``sg13g2_buf_4`` (``clk`` by an ``sg13g2_buf_8``) and that every output
+drives 10 fF, which is one buffer input and about 30 um of wire. Every output
+comes straight from a register and every input goes straight into one, so no
+path runs through the block from port to port.
+
+Reset and start-up
+------------------
+
+``rst_n`` must be low for at least four consecutive clock edges. Both ports
+close at the first edge that samples it low. After ``rst_n`` rises the block
+clears its histories and raises ``in_ready`` within 300 cycles. The filter
+tables survive a reset but are unknown after power-up, so the chip controller
+loads them (about 2,400 cycles) before it sets CTRL.run.
+
+Test mode
+---------
+
+With ``test_mode`` high every register is on one of eight scan chains from
+``scan_in[i]`` to ``scan_out[i]``, shifted while ``scan_en`` is high, and the
+SRAMs are disabled. To leave test mode, hold ``rst_n`` low and ``scan_en``
+low for at least four cycles, and only then lower ``test_mode``. Otherwise
+the shifted state of a memory control could reach an enabled SRAM.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps (VDD and VSS). It draws
+nothing on TopMetal2, which the chip uses for its own grid. The chip joins
+the block where its TopMetal2 straps cross the block's TopMetal1 straps; the
+static IR drop of the block was analysed with sources only at such
+crossings, at the pitch given in the sign-off configuration.
