@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 source="${1:-rtl}"
 shift || true
-work=build/xcheck
+work="${XCHECK_WORK:-build/xcheck}"
 mkdir -p "$work"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -16,7 +16,15 @@ models=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256
 if [ "$source" = rtl ]; then
     design=($(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 else
+    [ -f "$source" ] || { echo "XCHECK FAIL: missing netlist $source"; exit 1; }
     design=("$source")
+    # Every flop and latch output gets 10 ps in a copy of the kit's models. The kit's flops switch Q
+    # in the same time step as their clock, so behind a clock tree a later flop can take its
+    # neighbour's new value.
+    sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' \
+        "$cells/sg13g2_stdcell.v" > "$work/sg13g2_stdcell_q_delay.v"
+    grep -q 'buf #0.01 (Q,' "$work/sg13g2_stdcell_q_delay.v" || { echo "XCHECK FAIL: no flop output delayed"; exit 1; }
+    models[4]="$work/sg13g2_stdcell_q_delay.v"
 fi
 
 iverilog -g2012 -DFUNCTIONAL -o "$work/reset_x.vvp" -s reset_x_tb \
