@@ -52,10 +52,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export POST_RESIZE_TCL = flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = flow/post_detail_place.tcl
-export HOLD_SLACK_MARGIN = 0.03
 
 # Clock tree
-# IHP's Liberty caps fanout at 8, and that binds the tree's leaves too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# IHP's Liberty caps fanout at 8, and that binds the tree's leaves too. CTS_ARGS replaces the
+# cluster and distance settings, so they are given again here as flags.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export ASRC_FLOW_SDC = flow/asrc_flow.sdc
+# The stock repair runs before the port budgets follow the tree, so post_cts.tcl repairs instead.
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+# The stock metrics take minutes a stage here, and each stage writes its own timing reports.
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
+# Antennas are repaired with a margin in post_global_route.tcl, not by the stock step.
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Decap cells break M1.b on IHP, so the rows are filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Finishing
+export USE_FILL = 0

@@ -1,7 +1,9 @@
-# Physical flow of asrc through global placement
+# Physical flow of asrc
 #
 # Each stage reruns when the content of its inputs changes. A stage's .sum file holds a hash
 # of its inputs and is rewritten only when that hash changes, so its date moves only then.
+# A stage hashes config.mk only up to the heading of the next stage, so a later setting
+# reruns nothing before it.
 
 FLOW_WORK ?= build/asrc
 FLOW_CONFIG ?= flow/config.mk
@@ -25,17 +27,23 @@ FLOW_SLOW_LIBS = $(FLOW_LIBERTY) $(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/l
 FLOW_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
-SYNTH_INPUTS = $(ASRC_RTL) $(FLOW_CONFIG)
+SYNTH_INPUTS = $(ASRC_RTL)
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v flow/asrc_flow.sdc flow/asrc_func.sdc flow/floorplan.py \
 	flow/make_tracks.tcl flow/fastroute.tcl flow/cut_rows.tcl flow/pdn.tcl flow/post_floorplan.tcl \
-	flow/post_pdn.tcl flow/flow_checks.tcl flow/scan_replace.tcl $(FLOW_CONFIG)
+	flow/post_pdn.tcl flow/flow_checks.tcl flow/scan_replace.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
-	flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_resize.tcl flow/post_detail_place.tcl flow/flow_checks.tcl $(FLOW_CONFIG)
+	flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_resize.tcl flow/post_detail_place.tcl flow/flow_checks.tcl
+CTS_INPUTS = $(PLACED_ODB) flow/pre_cts.tcl flow/post_cts.tcl flow/flow_checks.tcl flow/asrc_flow.sdc flow/asrc_func.sdc
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/fastroute.tcl flow/post_global_route.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+FILL_CELLS = $(shell sed -n "s/^export FILL_CELLS = //p" $(FLOW_CONFIG))
 
 # Content stamps
+# The second argument is the config.mk heading where the stage's settings end.
 define content_sum
 	@mkdir -p $(FLOW_STAMPS)
-	@{ echo "$(ASRC_RTL) $(FLOW_ARGS)"; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(ASRC_RTL) $(FLOW_ARGS)"; sha256sum $(1); sed '/^# $(2)$$/,$$d' $(FLOW_CONFIG); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
@@ -45,20 +53,38 @@ define unmatched_constraints
 		echo "FAIL: a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan FORCE
+# Timing of a stage in both modes at both corners, one session each with one corner loaded
+# Arguments: database, parasitics (placement, global_route, spef), report prefix, tree built.
+define stage_timing
+	for mode in func shift; do for corner in slow fast; do \
+		libs="$(FLOW_SLOW_LIBS)"; test $$corner = slow || libs="$(FLOW_FAST_LIBS)"; \
+		FLOW_RESULTS=$(FLOW_RESULTS) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LIBS="$$libs" \
+			TIMING_ODB=$(1) TIMING_PARASITICS=$(2) TIMING_SPEF=$(VIEWS)/asrc_$$corner.spef $(if $(4),TIMING_TREE=1) \
+			openroad -no_init -no_splash -exit -threads 2 flow/timing_report.tcl \
+			> $(FLOW_REPORTS)/$(3)_timing_$${mode}_$$corner.txt 2>&1 & \
+	done; done; wait
+	for mode in func shift; do for corner in slow fast; do \
+		grep -q '^worst hold' $(FLOW_REPORTS)/$(3)_timing_$${mode}_$$corner.txt || \
+			{ tail $(FLOW_REPORTS)/$(3)_timing_$${mode}_$$corner.txt; exit 1; }; \
+		grep -E '^(mode|worst|total)' $(FLOW_REPORTS)/$(3)_timing_$${mode}_$$corner.txt; \
+	done; done
+endef
+
+.PHONY: synth floorplan place check-floorplan cts grt route eco final views signoff FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
 
 $(FLOW_STAMPS)/synth.sum: FORCE
-	$(call content_sum,$(SYNTH_INPUTS))
+	$(call content_sum,$(SYNTH_INPUTS),Floorplan)
 
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.done FORCE
-	$(call content_sum,$(FLOORPLAN_INPUTS))
+	$(call content_sum,$(FLOORPLAN_INPUTS),Placement)
 
 $(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/floorplan.done FORCE
-	$(call content_sum,$(PLACE_INPUTS))
+	$(call content_sum,$(PLACE_INPUTS),Clock tree)
 
 # Synthesis
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
@@ -89,18 +115,119 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	$(call unmatched_constraints,$(FLOW_LOGS)/3_*.log)
-	for mode in func shift; do for corner in slow fast; do \
-		libs="$(FLOW_SLOW_LIBS)"; test $$corner = slow || libs="$(FLOW_FAST_LIBS)"; \
-		FLOW_RESULTS=$(FLOW_RESULTS) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LIBS="$$libs" \
-			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/place_report.tcl \
-			> $(FLOW_REPORTS)/3_timing_$${mode}_$$corner.txt || exit 1; \
-		grep -E '^(mode|worst|total)' $(FLOW_REPORTS)/3_timing_$${mode}_$$corner.txt; \
-	done; done
+	$(call stage_timing,$(PLACED_ODB),placement,3)
 	openroad -python -no_init -no_splash -exit flow/layout_picture.py $(PLACED_ODB) $(FLOW_REPORTS)/3_place
 	touch $@
 
-check-floorplan: $(FLOW_STAMPS)/place.done
+# Floorplan and scan check
+# CHECK_MACROS and CHECK_ROUTING can name other scripts, and an empty CHECK_AFTER checks the
+# databases as built, without bringing the flow up to date first.
+CHECK_MACROS ?= $(FLOW_WORK)/floorplan/floorplan.tcl
+CHECK_ROUTING ?= flow/fastroute.tcl
+CHECK_AFTER ?= $(FLOW_STAMPS)/place.done
+check-floorplan: $(CHECK_AFTER)
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py \
 		--floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb \
-		--config $(FLOW_CONFIG) --macros $(FLOW_WORK)/floorplan/floorplan.tcl \
-		--routing flow/fastroute.tcl --grid flow/pdn.tcl
+		--config $(FLOW_CONFIG) --macros $(CHECK_MACROS) \
+		--routing $(CHECK_ROUTING) --grid flow/pdn.tcl
+
+$(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.done FORCE
+	$(call content_sum,$(CTS_INPUTS),Routing)
+
+# Clock tree, SRAM clocks on the register tree, setup and hold repair
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	$(call unmatched_constraints,$(FLOW_LOGS)/4_*.log)
+	$(call stage_timing,$(FLOW_RESULTS)/4_cts.odb,placement,4,tree)
+	touch $@
+
+$(FLOW_STAMPS)/grt.sum: $(FLOW_STAMPS)/cts.done FORCE
+	$(call content_sum,$(GRT_INPUTS),Finishing)
+
+# Global routing with timing repair and antenna diodes
+# Detailed routing starts only from a global route without overflow, which the router reports
+# as an error (GRT-0116) unless it is allowed.
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.sum
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	$(call unmatched_constraints,$(FLOW_LOGS)/5_1_*.log)
+	grep -E 'Total|overflow' $(FLOW_REPORTS)/congestion.rpt 2>/dev/null | head -5 || true
+	grep -A12 'Final congestion report' $(FLOW_LOGS)/5_1_grt.log
+	$(call stage_timing,$(FLOW_RESULTS)/5_1_grt.odb,global_route,5_1,tree)
+	touch $@
+
+$(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/grt.done FORCE
+	$(call content_sum,$(ROUTE_INPUTS),Finishing)
+
+# Detailed routing, antenna repair after it and fill cells
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'violation|Total wire length|Total number of vias' $(FLOW_LOGS)/5_2_route.log | tail -4
+	touch $@
+
+$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.done FORCE
+	$(call content_sum,$(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/fastroute.tcl flow/asrc_flow.sdc,END)
+
+# Timing ECO on the routed database, written over 5_route.odb
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum
+	mkdir -p $(FLOW_WORK)/eco
+	for step in extract repair; do \
+		ECO_STEP=$$step ECO_SLOW_LIBS="$(FLOW_SLOW_LIBS)" ECO_FAST_LIBS="$(FLOW_FAST_LIBS)" \
+			ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_WORK=$(FLOW_WORK)/eco \
+			ECO_SDC=flow/asrc_flow.sdc FILL_CELLS="$(FILL_CELLS)" \
+			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(FLOW_LOGS)/5_4_eco_$$step.log 2>&1 || \
+			{ tail -20 $(FLOW_LOGS)/5_4_eco_$$step.log; exit 1; }; \
+	done
+	grep -E 'FLW-0970|^worst|^tns|RSZ-00(32|38|51)|Number of violations' $(FLOW_LOGS)/5_4_eco_repair.log | tail -12
+	touch $@
+
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.done FORCE
+	$(call content_sum,$(FINAL_INPUTS) flow/top_metal.py,END)
+
+# Final database, netlist, DEF and GDS
+# The GDS may hold nothing on TopMetal2, the SRAMs' own layout included.
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	klayout -b -r flow/top_metal.py -rd gds=$(FLOW_RESULTS)/6_final.gds
+	openroad -python -no_init -no_splash -exit flow/layout_picture.py $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/6_final
+	touch $@
+
+route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
+grt: $(FLOW_STAMPS)/grt.done
+final: $(FLOW_STAMPS)/final.done
+
+# Hand-off views and the final timing, from the views' own parasitics
+VIEWS = $(FLOW_WORK)/views
+views: $(FLOW_STAMPS)/final.done
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/asrc.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/asrc.v
+	for corner in slow fast; do \
+		libs="$(FLOW_SLOW_LIBS)"; test $$corner = slow || libs="$(FLOW_FAST_LIBS)"; \
+		VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+			PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+			openroad -no_init -no_splash -exit -threads 4 flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 & \
+	done; wait
+	for mode in func shift; do \
+		VIEW_MODE=$$mode VIEW_LIBS="$(FLOW_SLOW_LIBS)" VIEW_DIR=$(VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+			openroad -no_init -no_splash -exit flow/mode_views.tcl > $(VIEWS)/$$mode.log 2>&1 || exit 1; \
+	done
+	ls $(VIEWS)/asrc.gds $(VIEWS)/asrc.lef $(VIEWS)/asrc_slow.lib $(VIEWS)/asrc_fast.lib $(VIEWS)/asrc.v \
+		$(VIEWS)/asrc_slow.spef $(VIEWS)/asrc_fast.spef $(VIEWS)/asrc_func.sdc $(VIEWS)/asrc_shift.sdc
+	$(call stage_timing,$(FLOW_RESULTS)/6_final.odb,spef,6,tree)
+
+# Sign-off on the final files, then our own checks
+# Every check runs, and the target fails if any of them failed. macro_gaps.py stands in for
+# the DRC markers between abutting SRAMs, which sign-off drops as inside its black boxes.
+OWN_CHECKS ?= scripts/own_checks.sh
+SIGNOFF_OUT ?= build/signoff/asrc
+signoff: $(FLOW_STAMPS)/final.done
+	status=0; \
+	signoff run signoff/asrc.toml -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	openroad -python -no_init -no_splash -exit flow/macro_gaps.py $(FLOW_RESULTS)/6_final.odb || status=1; \
+	if [ -f $(OWN_CHECKS) ]; then bash $(OWN_CHECKS) || status=1; fi; \
+	exit $$status

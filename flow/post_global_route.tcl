@@ -1,0 +1,7 @@
+# Antenna repair with margin
+# The router's checker and the kit's deck count antenna ratios differently, so diodes go in
+# wherever a net comes within 30% of the limit. The diodes then need supplies and legal sites.
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -1,0 +1,42 @@
+Runs of the asrc flow
+=====================
+
+Each row is one stage of a run. Slack is in functional mode with the flow's
+reports (sign-off's own figures where the stage says so): setup at the slow
+corner, hold the worst of both corners. Area is the standard-cell area
+without fill, with the utilization of the core (macros included).
+
+=============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
+run             state                 stage      WNS (ns)  TNS (ns)  hold (ns) overflow DRC        area (um2)           run time
+=============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
+place 1         before 14092dd        place      -0.054    -0.283    --        --       --         --                   --
+place 2         before 14092dd, new   place      -1.715    -22.0     --        --       --         --                   --
+                RTL
+place 3         14092dd               place      +0.124    0         -0.607    --       --         --                   --
+backend 1       14092dd with Metal5   place      +0.012    0         -0.563    --       --         590,937 (53.3%)      11 min
+                grid and back-end
+                flow
+backend 1       same                  cts        +0.024    0         +0.050    --       --         659,950 (56.2%)      2 min
+backend 1       same                  grt        -0.005    -0.005    +0.042    0        --         662,615 (56.3%)      6 min
+backend 1       same                  route      --        --        --        --       0 router   662,713 (56.3%)      34 min
+backend 1       same                  final      -0.077    -0.077    -0.061    --       --         662,713 (56.3%)      5 min
+backend 1       same                  sign-off   -0.071    -0.071    -0.063    --       0 (1,546)  662,713 (56.3%)      60 min
+backend 1       same, ECO on the      eco        +0.041    0         +0.071    --       0 router   666,210 (56.4%)      26 min
+                routed database
+=============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
+
+The sign-off DRC count in parentheses is the deck's markers between two
+abutting SRAMs, which sign-off drops as inside its black boxes.
+
+Records:
+
+- Placement runs: the long wire from the lane accumulator, and the lanes
+  outside their columns.
+- Metal5 straps over the cells: why the grid's Metal5 straps run mid-row.
+- First pass from placement to sign-off: SRAM clocks on the register tree,
+  global and detailed route, the final misses and the ECO.
+
+The final layout of the first back-end pass, with cells coloured by unit
+(grey for fill and for gates that flat synthesis left without a unit name):
+
+.. image:: final_layout.png
