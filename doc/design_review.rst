@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it (rows S and M). A second set of cases came
-from a later reading of the plan (rows C). Each row gives the failing case,
+from a later reading of the plan (rows C), and row F from the first routed
+layout. Each row gives the failing case,
 its severity, the fix and the bench run or flow result that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -111,3 +112,8 @@ runs are named by their ``+test`` argument.
      - ``out_valid`` on a gated clock misses the direct reset and stays high for two edges, so a word can move after the port should have closed.
      - ``in_ready`` and ``out_valid`` are not clock-gated and sample ``rst_n`` directly.
      - ``reset_traffic`` (reset with the output stalled)
+   * - F1
+     - serious
+     - The first routed layout abuts the two middle SRAMs as planned, and the kit's DRC deck marks 1,288 M2.b and 258 NW.b1 spots along the seam, because each macro's own Metal2 and NWell reach its edge. Sign-off's DRC treats the kit's SRAMs as black boxes and does not count them.
+     - The middle macros stand one row (3.78 um) apart; the channels lose 1.9 um each.
+     - floorplan check (middle gap); macro-gap check in ``make signoff``

@@ -54,8 +54,40 @@ the shifted state of a memory control could reach an enabled SRAM.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS). It draws
-nothing on TopMetal2, which the chip uses for its own grid. The chip joins
-the block where its TopMetal2 straps cross the block's TopMetal1 straps; the
-static IR drop of the block was analysed with sources only at such
-crossings, at the pitch given in the sign-off configuration.
+The block's supply pins are its TopMetal1 straps (VDD and VSS), vertical,
+6 um wide, one pair every 75.6 um. It draws nothing on TopMetal2, which the
+chip uses for its own grid. The chip joins the block where its TopMetal2
+straps cross the block's TopMetal1 straps.
+
+The block's static IR drop was analysed with sources only at such crossings,
+for chip straps of one VDD and one VSS every 200 um (VDD at y = 100, 300, 500
+and 700 um, VSS at y = 200, 400 and 600 um of the block). A chip grid at
+least that dense keeps the block's own drop at or below the figure of the
+sign-off run. On the first routed layout that was 0.097% on VDD and 0.043%
+on VSS at 56.1 mW, against a limit of 3% per rail that the chip shares out
+between its levels.
+
+Own checks
+----------
+
+The sign-off command does not trace scan chains or report single loops, so
+``scripts/own_checks.sh`` runs five short checks on the final database,
+netlist and GDS: a flush of every scan chain (with the exit sequence above),
+the four-state reset check, the slack of each lane's accumulate loop and of
+each SRAM read at both corners, the core and channel utilization with clock
+insertion delay and skew, and the absence of TopMetal2 shapes. On the first
+routed layout they gave:
+
+========================================= ================= =================
+figure                                    slow              fast
+========================================= ================= =================
+accumulate loop setup, lane 0 and lane 1  1.020 / 0.907 ns  4.566 / 4.522 ns
+accumulate loop hold, lane 0 and lane 1   0.730 / 0.743 ns  0.264 / 0.268 ns
+worst SRAM read setup (u_hist/u_ram)      0.169 ns          4.506 ns
+clock insertion delay to the flops        2.153 to 2.611 ns 0.988 to 1.170 ns
+skew over all clock pins                  0.458 ns          0.182 ns
+========================================= ================= =================
+
+These figures were read with the kit's newer Liberty copies; the check now
+reads the platform's copies, as the flow and the sign-off timing do, so the
+next run's figures will differ by up to about 0.3 ns at the slow corner.

@@ -187,7 +187,9 @@ and the block is arranged as three columns.
 Each lane owns the west or east column, with its two decimator history macros
 on the north and south edges, pins facing the lane's logic between them. The
 shared memories stack in the centre column in two facing pairs, and the two
-middle macros abut back to back with no halo. The channels between the pin
+middle macros stand back to back one row (3.78 um) apart. They cannot abut,
+because their own Metal2 and NWell reach the macro edge and the kit's rules
+M2.b and NW.b1 fail between abutted copies. The channels between the pin
 edges hold only the capture and write registers, the coefficient
 interpolation (upper) and the sequencer (lower). The input port and the ratio
 tracker sit in the north half of the west gap column beside their pins, and

@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 0.52
+FROZEN_CORE = (3114.72, 778.68)
 ASPECT = 4.0
 HALO = 20.0
 # Die margins are whole sites and whole rows, so the rows start exactly on the core edge.
@@ -17,6 +18,9 @@ DIE_MARGIN_Y = 11.34
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MOUTH_WIDTH = 40.0
+# The two middle macros stand one row apart, since their Metal2 and NWell
+# reach the macro edge and abutted copies break the kit's M2.b and NW.b1.
+MIDDLE_GAP = ROW_HEIGHT
 
 # Flops are swapped for their scan twins at the floorplan, so they count at that area.
 SCAN_TWIN = {
@@ -142,9 +146,15 @@ def main():
     macro_area = sum(macro["size"][0] * macro["size"][1] for macro in placed)
 
     # Outline
+    # The core was sized at RTL freeze from (cells + macros) / 52% and is now
+    # fixed. The sizing is still computed, so a drift of the netlist shows.
     core_area = (cell_area + macro_area) / UTILIZATION
-    height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    width = snap(ASPECT * height, SITE_WIDTH)
+    sized_height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
+    sized_width = snap(ASPECT * sized_height, SITE_WIDTH)
+    width, height = FROZEN_CORE
+    if (sized_width, sized_height) != FROZEN_CORE:
+        print(f"note: the netlist sizes the core at {sized_width:.2f} x {sized_height:.2f} um; "
+              f"the frozen core {width:.2f} x {height:.2f} um is used")
     core = (DIE_MARGIN_X, DIE_MARGIN_Y, round(DIE_MARGIN_X + width, 3), round(DIE_MARGIN_Y + height, 3))
     die = (0.0, 0.0, round(core[2] + DIE_MARGIN_X, 3), round(core[3] + DIE_MARGIN_Y, 3))
     left, bottom, right, top = core
@@ -163,12 +173,12 @@ def main():
     # Stack heights
     centre = {macro["stack"]: macro for macro in placed if macro["column"] == "centre"}
     stacked = sum(macro["size"][1] for macro in centre.values())
-    channel = (height - stacked - 4 * HALO) / 2
+    channel = (height - stacked - 4 * HALO - MIDDLE_GAP) / 2
     if channel < 20:
         sys.exit(f"floorplan: centre channels of {channel:.1f} um are too short")
     north_y = top - centre["north"]["size"][1]
     upper_middle_y = north_y - 2 * HALO - channel - centre["upper_middle"]["size"][1]
-    lower_middle_y = upper_middle_y - centre["lower_middle"]["size"][1]
+    lower_middle_y = upper_middle_y - MIDDLE_GAP - centre["lower_middle"]["size"][1]
     stack_y = {"north": None, "south": bottom, "upper_middle": upper_middle_y, "lower_middle": lower_middle_y}
 
     for macro in placed:

@@ -94,7 +94,9 @@ module in_port (
 
     // FIFO rows
     // The FIFO holds 16 words as 15 rows plus the head register, and the head
-    // register is filled whenever a row holds a word.
+    // register is filled whenever a row holds a word. Every captured word goes
+    // through a row, so the row clock gates do not wait for the head's pop,
+    // which depends on the configuration unit's decode.
     localparam int ROWS = DEPTH - 1;
 
     logic [3:0]  write_pointer_q;
@@ -105,14 +107,12 @@ module in_port (
     logic        head_valid_q;
     logic        head_load;
     logic        pop;
-    logic        bypass;
     logic        row_write;
     logic        row_read;
 
     assign rows_present = row_count_q != 4'd0;
     assign head_load = pop | ~head_valid_q;
-    assign bypass = head_load & ~rows_present;
-    assign row_write = capture_valid_q & ~bypass;
+    assign row_write = capture_valid_q;
     assign row_read = head_load & rows_present;
 
     for (genvar row = 0; row < ROWS; row++) begin : gen_row
@@ -163,8 +163,8 @@ module in_port (
     logic [37:0] head_q;
     logic        head_sample_q;
 
-    assign head_next = rows_present ? fifo_row[read_pointer_q] : {ring_index, capture_word_q};
-    assign head_enable = (head_load & (rows_present | capture_valid_q)) | reset;
+    assign head_next = fifo_row[read_pointer_q];
+    assign head_enable = row_read | reset;
 
     cg_cell u_cg_head (
         .clk       (clk),
@@ -187,7 +187,7 @@ module in_port (
         if (reset) begin
             head_valid_q <= 1'b0;
         end else if (head_load) begin
-            head_valid_q <= rows_present | capture_valid_q;
+            head_valid_q <= rows_present;
         end
     end
 

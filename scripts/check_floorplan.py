@@ -15,6 +15,7 @@ UTILIZATION_TOLERANCE = 0.02
 ASPECT = 4.0
 ASPECT_TOLERANCE = 0.02
 HALO = 20.0
+MIDDLE_GAP = 3.78
 CHANNEL_DENSITY_LIMIT = 0.65
 CHAINS = 8
 EDGE_TOLERANCE = 0.01
@@ -215,9 +216,11 @@ def check_macros(block, core):
         if stack == "south" and abs(box[1] - bottom) > EDGE_TOLERANCE:
             fail(f"macros: {role} is not flush with the south core edge")
     upper, lower = found["u_coef.u_ram_odd"][1], found["u_hist.u_ram"][1]
-    if abs(upper[1] - lower[3]) > EDGE_TOLERANCE or abs(upper[0] - lower[0]) > EDGE_TOLERANCE:
-        fail("macros: u_coef.u_ram_odd and u_hist.u_ram do not abut back to back")
-    passed("macros checked for column, flush edges, abutment and pin direction", since)
+    middle_gap = upper[1] - lower[3]
+    if abs(middle_gap - MIDDLE_GAP) > EDGE_TOLERANCE or abs(upper[0] - lower[0]) > EDGE_TOLERANCE:
+        fail(f"macros: u_coef.u_ram_odd and u_hist.u_ram stand {middle_gap:.2f} um apart, not back to back "
+             f"one row ({MIDDLE_GAP} um) apart")
+    passed("macros checked for column, flush edges, middle gap and pin direction", since)
     return found
 
 
