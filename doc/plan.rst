@@ -163,7 +163,10 @@ Floorplan
 
 The outline is a 4:1 rectangle sized from the synthesized cell area plus the
 macros at 52% utilization. The macros take 7 x 93,181 + 50,490 = 702,757
-um2. A macro is 784 um wide, so three fit across a core of about 3,050 um,
+um2. At RTL freeze the netlist held 32,840 cells without buffers, 555,568 um2
+once every flop is its scan twin, so the core is
+(555,568 + 702,753) / 0.52 = 2.42 mm2. Rounded to whole rows and sites it is
+frozen at 3114.72 x 778.68 um (52.2%), in a die of 3134.88 x 801.36 um. A macro is 784 um wide, so three fit across a core of about 3,050 um,
 and the block is arranged as three columns.
 
 ::
