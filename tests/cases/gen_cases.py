@@ -931,11 +931,38 @@ def run_track_events(tables):
     return run, check
 
 
+class ZeroedNeighbour(model.Converter):
+    """Converter whose taps 3, 7, 11 to 27 at phase 63 interpolate toward zero.
+
+    Only held samples whose fraction passes the chosen test are changed.
+    """
+
+    def __init__(self, chosen):
+        super().__init__()
+        self.chosen = chosen
+
+    def held_samples(self, position, step, rings):
+        held, positions = super().held_samples(position, step, rings)
+        prototype = self._prototype()
+        for index, (_, phase, fraction) in enumerate(positions):
+            if phase != model.PHASES - 1 or not self.chosen(fraction):
+                continue
+            point = (position + index * step) & model.POSITION_MASK
+            taps, coefficients = held_taps(prototype, point)
+            for tap in range(3, model.TAPS - 1, 4):
+                low = prototype[model.PHASES * tap + phase]
+                coefficients[tap] = low + ((-low * fraction) >> 14)
+            for channel in range(model.CHANNELS):
+                total = sum(rings[channel][t] * c for t, c in zip(taps, coefficients))
+                held[channel][index] = model.saturate((total + (1 << 9)) >> 10, 28)
+        return held, positions
+
+
 def build_phase63(tables, period, offset):
     run = Run("phase63", 110, tables)
     release, ready = start(run, lag=8)
     first = release + CLOSED + 1
-    in_end = run.train("in", first, first + 60 * period, period)
+    in_end = run.train("in", first, first + 70 * period, period)
     run.train("out", first + 250, first + 20 * period, period)
     enabled = enable(run, ready)
 
@@ -945,7 +972,11 @@ def build_phase63(tables, period, offset):
     resume = first + 23 * period + offset
     run.train("out", resume, first + 33 * period, period)
     restart_at = first + 36 * period
-    run.train("out", restart_at, first + 58 * period, period)
+    run.train("out", restart_at, first + 47 * period, period)
+
+    # 47.5/64 of a period puts held sample 1 at p = 63 with f near 2^13
+    middle = first + 50 * period + period * 95 // 128
+    run.train("out", middle, first + 68 * period, period)
     run.samples(enabled, in_end)
     run.finish(in_end + period)
     return run
@@ -968,16 +999,43 @@ def run_phase63(tables):
     else:
         raise GenerationError("phase63: no period and offset gives p = 63 with f = 0 and 2^14 - 1")
 
+    # Both kinds of p = 63 samples with f > 0 must reach compared non-zero
+    # outputs, so that a lost upper neighbour on taps 3, 7, 11 and so on
+    # changes the sample stream.
+    groups = (("f = 16383", lambda f: f == (1 << 14) - 1),
+              ("middle f", lambda f: 4096 <= f <= 12288))
+
     def check(converter):
         hits = {}
         for frame in unmuted(frames_of(converter)):
-            for _, p, f in frame.positions:
-                if p == 63:
-                    key = "f = 0" if f == 0 else "f = 16383" if f == 16383 else "other f"
-                    hits[key] = hits.get(key, 0) + 1
-        if hits.get("f = 0", 0) < 1 or hits.get("f = 16383", 0) < 1:
+            for index, (_, p, f) in enumerate(frame.positions):
+                if p != 63:
+                    continue
+                if f == 0 or f == 16383:
+                    key = f"f = {f}"
+                elif 4096 <= f <= 12288 and index:
+                    key = "middle f after held 0"
+                else:
+                    key = "other f"
+                hits[key] = hits.get(key, 0) + 1
+        if min(hits.get(key, 0) for key in ("f = 0", "f = 16383", "middle f after held 0")) < 1:
             raise GenerationError(f"phase63: held samples at phase 63 {hits}")
-        return f"period {period}, offset {offset}, held samples at p = 63: {hits}"
+
+        events = run.model_events(0, 70)
+        frames = unmuted(frames_of(converter))
+        caught = []
+        for name, chosen in groups:
+            variant = ZeroedNeighbour(chosen)
+            variant.run_events(events)
+            others = {frame.number: frame.words for frame in frames_of(variant)}
+            differing = [frame.number for frame in frames if others[frame.number] != frame.words
+                         and any(word & 0xFFFFFF for word in frame.words)]
+            if len(differing) < 4:
+                raise GenerationError(f"phase63: a zero upper neighbour at {name} changes only "
+                                      f"frames {differing}")
+            caught.append(f"{name} {len(differing)}")
+        return (f"period {period}, offset {offset}, held samples at p = 63: {hits}, "
+                f"frames changed by a zero upper neighbour: {', '.join(caught)}")
     return run, check
 
 
