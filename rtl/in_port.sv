@@ -67,28 +67,40 @@ module in_port (
     end
 
     // Ring index stamping
+    // Every channel works out its own next index from the captured frame
+    // count in parallel, so the channel select comes after the arithmetic and
+    // not in front of it.
     logic       capture_is_sample;
     logic [2:0] capture_channel;
     logic [5:0] write_index_q [8];
-    logic [5:0] channel_index;
-    logic [5:0] slip;
-    logic       in_step;
+    logic [5:0] channel_ring_index [8];
     logic [5:0] ring_index;
 
     assign capture_is_sample = capture_word_q[31:27] == 5'd0;
     assign capture_channel = capture_word_q[26:24];
-    assign channel_index = write_index_q[capture_channel];
-    assign slip = capture_frame_q - channel_index;
-    assign in_step = (slip == 6'd0) | (slip == 6'd1) | (slip == 6'd63);
-    assign ring_index = in_step ? channel_index : capture_frame_q;
+
+    for (genvar channel = 0; channel < 8; channel++) begin : gen_stamp
+        logic [5:0] slip;
+        logic       in_step;
+
+        assign slip = capture_frame_q - write_index_q[channel];
+        assign in_step = (slip == 6'd0) | (slip == 6'd1) | (slip == 6'd63);
+        assign channel_ring_index[channel] = in_step ? write_index_q[channel] : capture_frame_q;
+    end
+
+    assign ring_index = channel_ring_index[capture_channel];
 
     always_ff @(posedge clk) begin
         if (reset) begin
             for (int channel = 0; channel < 8; channel++) begin
                 write_index_q[channel] <= '0;
             end
-        end else if (capture_valid_q & capture_is_sample) begin
-            write_index_q[capture_channel] <= ring_index + 6'd1;
+        end else begin
+            for (int channel = 0; channel < 8; channel++) begin
+                if (capture_valid_q & capture_is_sample & (capture_channel == 3'(channel))) begin
+                    write_index_q[channel] <= channel_ring_index[channel] + 6'd1;
+                end
+            end
         end
     end
 
