@@ -23,12 +23,20 @@ backend 1       same                  final      -0.077    -0.077    -0.061    -
 backend 1       same                  sign-off   -0.071    -0.071    -0.063    --       0 (1,546)  662,713 (56.3%)      60 min
 backend 1       same, ECO on the      eco        +0.041    0         +0.071    --       0 router   666,210 (56.4%)      26 min
                 routed database
+freeze 1        d7e74f3, one row      place      +0.062    0         -0.477    --       --         --                   --
+                between the middle
+                SRAMs
+freeze 1        same                  cts        +0.088    0         +0.045    --       --         --                   3 min
+freeze 1        same                  grt        -0.359    -3.188    +0.046    0        --         --                   6 min
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
 abutting SRAMs, which sign-off drops as inside its black boxes.
 
 Records:
+
+- RTL freeze: the first run on the frozen RTL and floorplan, stopped for an
+  RTL fix after global route.
 
 - Placement runs: the long wire from the lane accumulator, and the lanes
   outside their columns.
