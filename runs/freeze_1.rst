@@ -36,5 +36,33 @@ hold (fast)      -0.198 ns    +0.045 ns    +0.046 ns
 overflow         --           --           0
 ================ ============ ============ ============
 
-Detailed routing of this run went on in the background; the layout was not
-finished or signed off, and the next run starts from the changed RTL.
+Detailed routing of this run was stopped, and the layout was not finished
+or signed off.
+
+After the change
+----------------
+
+The second run, on commit bb348e1, went through the same stages with the
+same settings and eight threads. The stamping path is gone from the worst
+paths, and global route meets setup at the slow corner with no overflow::
+
+    mode func corner slow
+    worst setup slack 0.002 ns
+    total negative setup slack 0.000 ns
+    worst hold slack 0.010 ns
+
+The worst paths left are an SRAM read into its capture register (0.00 ns)
+and the lanes' merged restart selects driving the far lane's accumulators
+(0.01 to 0.02 ns). Hold at the fast corner is -0.017 ns at global route,
+before the detailed route and extraction.
+
+================ ============ ============ ============
+figure           place        cts          grt
+================ ============ ============ ============
+setup WNS (slow) +0.025 ns    +0.031 ns    +0.002 ns
+setup TNS (slow) 0            0            0
+hold (fast)      -0.235 ns    +0.050 ns    -0.017 ns
+overflow         --           --           0
+================ ============ ============ ============
+
+This run has not been routed in detail or signed off yet.

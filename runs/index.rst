@@ -28,6 +28,10 @@ freeze 1        d7e74f3, one row      place      +0.062    0         -0.477    -
                 SRAMs
 freeze 1        same                  cts        +0.088    0         +0.045    --       --         --                   3 min
 freeze 1        same                  grt        -0.359    -3.188    +0.046    0        --         --                   6 min
+freeze 2        bb348e1, stamping     place      +0.025    0         -0.567    --       --         --                   --
+                in parallel
+freeze 2        same                  cts        +0.031    0         +0.050    --       --         --                   --
+freeze 2        same                  grt        +0.002    0         -0.017    0        --         --                   --
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -36,7 +40,7 @@ abutting SRAMs, which sign-off drops as inside its black boxes.
 Records:
 
 - RTL freeze: the first run on the frozen RTL and floorplan, stopped for an
-  RTL fix after global route.
+  RTL fix after global route, and the run after that fix.
 
 - Placement runs: the long wire from the lane accumulator, and the lanes
   outside their columns.
