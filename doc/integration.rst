@@ -67,6 +67,33 @@ sign-off run. On the first routed layout that was 0.097% on VDD and 0.043%
 on VSS at 56.1 mW, against a limit of 3% per rail that the chip shares out
 between its levels.
 
+Hand-off views
+--------------
+
+``make views`` writes the views that the chip needs from the final
+database into ``build/asrc/views``:
+
+=================== ==========================================================
+file                contents
+=================== ==========================================================
+asrc.gds            layout, SRAMs included, nothing on TopMetal2
+asrc.lef            abstract with the blocked layers and the supply straps
+asrc.v              netlist of the final layout
+asrc_slow.lib       timing model at the slow corner, functional mode
+asrc_fast.lib       timing model at the fast corner, functional mode
+asrc_slow.spef      extracted parasitics, slow corner (rules scaled by 1.12)
+asrc_fast.spef      extracted parasitics, fast corner (rules scaled by 0.88)
+asrc_func.sdc       functional constraints as timed on the layout
+asrc_shift.sdc      scan shift constraints as timed on the layout
+=================== ==========================================================
+
+Each timing model is written in a session of its own with only its corner
+loaded, because a session with both corners gave the fast model the slow
+clock-to-output times and would hide hold misses at the chip level. The
+models leave out the clock port's driving cell, which would otherwise be
+counted into every arc, and their clock source latency is zero, so the chip
+adds its own tree's latency.
+
 Own checks
 ----------
 

@@ -1,7 +1,11 @@
 # Timing ECO on the routed database
 # Extracted wires are longer than the flow's estimates, most of all from the SRAM pins to
-# registers far off. The last slew, capacitance, setup and hold misses are repaired here on
-# the routed layout, and only the nets that the repair touched are routed again.
+# registers far off. The last slew, capacitance, fanout, setup and hold misses are repaired
+# here on the routed layout, and only the nets that the repair touched are routed again.
+# The stage runs in rounds of two sessions. ECO_STEP=check extracts the database ECO_IN at
+# both corners and reports what misses; it prints "ECO clean" when nothing does. ECO_STEP=repair
+# mends ECO_IN from that round's parasitics, routes again and writes ECO_OUT. Rerouted nets and
+# antenna diodes can make new misses, which the next round's check finds.
 
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
@@ -32,15 +36,68 @@ proc annotate {} {
         read_spef -corner $corner $::env(ECO_WORK)/$corner.spef
     }
 }
-if {$::env(ECO_STEP) eq "extract"} {
+proc constrain {} {
+    global clock_tree_built
+    set clock_tree_built 1
+    source $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Misses of the extracted layout, one line each, and "ECO clean" when there are none.
+# Both corners are loaded, so the worst slack of each kind is the worse corner's.
+proc misses {} {
+    set count 0
+    foreach {kind min_max} {setup max hold min} {
+        set slack [sta::worst_slack_cmd $min_max]
+        puts "eco worst $kind slack [sta::format_time $slack 3] ns"
+        if {$slack < 0} { incr count }
+    }
+    foreach kind {slew capacitance} {
+        set pins [sta::max_${kind}_violation_count]
+        puts "eco $kind pins over $pins"
+        if {$pins > 0} { incr count }
+    }
+    # Fanout as sign-off counts it, antenna diodes aside: OpenSTA counts them as loads, and
+    # its own count (sta::max_fanout_violation_count) crashes here.
+    set pins 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+        }
+        if {$loads > 8} {
+            puts "eco fanout [$net getName] $loads"
+            incr pins
+        }
+    }
+    puts "eco fanout pins over $pins"
+    if {$pins > 0} { incr count }
+    if {$count == 0} {
+        puts "ECO clean"
+    } else {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+        report_checks -path_delay max -group_path_count 5 -format summary
+        report_checks -path_delay min -group_path_count 5 -format summary
+    }
+}
+
+if {$::env(ECO_STEP) eq "check"} {
     extract slow
     extract fast
+    annotate
+    constrain
+    annotate
+    misses
     exit
 }
 annotate
-set clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+constrain
 annotate
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -59,14 +116,64 @@ proc net_pins {} {
     return $pins
 }
 set before [net_pins]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
-# Repair
+# SRAM pins over their slew or capacitance limits
+# The long nets at SRAM pins look short to the resizer, whose estimates miss their coupling, so
+# it buffers them too weakly. Each such pin gets a buffer beside it instead: an input is
+# driven by its own buffer, and an output drives only a buffer that takes its loads.
 remove_fillers
 source flow/fastroute.tcl
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set block [ord::get_db_block]
+set count 0
+foreach {line pin} [regexp -all -inline -line {^(\S+\.u_macro/\S+)\s} $report] {
+    if {[info exists buffered($pin)]} continue
+    set buffered($pin) 1
+    set iterm [$block findITerm $pin]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    set name eco$::env(ECO_ROUND)_sram_[incr count]
+    if {[$iterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -location $location \
+            -buffer_name $name -net_name ${name}_net
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$iterm getNet] getName]] -location $location \
+            -buffer_name $name -net_name ${name}_net
+    }
+}
+utl::info FLW 972 "$count SRAM pins buffered."
+
+# Repair
+# Untouched nets keep their extracted parasitics, and nets that the repair makes or changes
+# are estimated from placement. Without that they would have no wire at all (EST-0027).
+est::set_parasitics_src placement
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup_margin 0.03 -hold_margin 0.08 -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Only new and resized cells move: the others stay locked while they are legalized.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+utl::info FLW 971 "[llength $locked] unchanged cells locked for legalization."
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of the touched nets

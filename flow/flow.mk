@@ -169,17 +169,29 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.done FORCE
 	$(call content_sum,$(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/fastroute.tcl flow/asrc_flow.sdc,END)
 
-# Timing ECO on the routed database, written over 5_route.odb
+# Timing ECO on the routed database, in rounds, written as 5_route.odb
+# Each round checks the extracted layout and, unless it is clean, repairs and routes again.
+# After ECO_ROUNDS repairs the last layout is kept as it is, and its misses are printed, so
+# that sign-off gives every check a figure.
+ECO_ROUNDS ?= 3
+ECO_RUN = ECO_SLOW_LIBS="$(FLOW_SLOW_LIBS)" ECO_FAST_LIBS="$(FLOW_FAST_LIBS)" ECO_WORK=$(FLOW_WORK)/eco \
+	ECO_SDC=flow/asrc_flow.sdc FILL_CELLS="$(FILL_CELLS)" openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum
-	mkdir -p $(FLOW_WORK)/eco
-	for step in extract repair; do \
-		ECO_STEP=$$step ECO_SLOW_LIBS="$(FLOW_SLOW_LIBS)" ECO_FAST_LIBS="$(FLOW_FAST_LIBS)" \
-			ECO_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(FLOW_RESULTS)/5_route.odb ECO_WORK=$(FLOW_WORK)/eco \
-			ECO_SDC=flow/asrc_flow.sdc FILL_CELLS="$(FILL_CELLS)" \
-			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(FLOW_LOGS)/5_4_eco_$$step.log 2>&1 || \
-			{ tail -20 $(FLOW_LOGS)/5_4_eco_$$step.log; exit 1; }; \
-	done
-	grep -E 'FLW-0970|^worst|^tns|RSZ-00(32|38|51)|Number of violations' $(FLOW_LOGS)/5_4_eco_repair.log | tail -12
+	rm -rf $(FLOW_WORK)/eco $(FLOW_LOGS)/5_4_eco_* && mkdir -p $(FLOW_WORK)/eco
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/eco/round_0.odb
+	round=0; while :; do \
+		log=$(FLOW_LOGS)/5_4_eco_check_$$round.log; \
+		ECO_STEP=check ECO_IN=$(FLOW_WORK)/eco/round_$$round.odb $(ECO_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep '^eco ' $$log || { tail -20 $$log; echo "FAIL: no figures from the ECO check"; exit 1; }; \
+		grep -q '^ECO clean' $$log && break; \
+		if [ $$round -ge $(ECO_ROUNDS) ]; then echo "ECO: misses remain after $$round rounds, see $$log"; break; fi; \
+		log=$(FLOW_LOGS)/5_4_eco_repair_$$round.log; \
+		ECO_STEP=repair ECO_ROUND=$$round ECO_IN=$(FLOW_WORK)/eco/round_$$round.odb ECO_OUT=$(FLOW_WORK)/eco/round_$$((round + 1)).odb \
+			$(ECO_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep -E 'FLW-097[012]|RSZ-00(32|38|51)|Number of violations' $$log | tail -8; \
+		round=$$((round + 1)); \
+	done; \
+	echo "ECO: $$round repair rounds"; cp $(FLOW_WORK)/eco/round_$$round.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 $(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.done FORCE
@@ -224,10 +236,12 @@ views: $(FLOW_STAMPS)/final.done
 # Every check runs, and the target fails if any of them failed. macro_gaps.py stands in for
 # the DRC markers between abutting SRAMs, which sign-off drops as inside its black boxes.
 OWN_CHECKS ?= scripts/own_checks.sh
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/asrc
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW_STAMPS)/final.done
 	status=0; \
-	signoff run signoff/asrc.toml -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/asrc.toml -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	openroad -python -no_init -no_splash -exit flow/macro_gaps.py $(FLOW_RESULTS)/6_final.odb || status=1; \
 	if [ -f $(OWN_CHECKS) ]; then bash $(OWN_CHECKS) || status=1; fi; \
 	exit $$status

@@ -21,8 +21,19 @@ write_spef $views/asrc_$corner.spef
 # Timing model in functional mode
 # The SPEF is read again after the SDC, whose set_load is otherwise timed wrongly.
 # write_timing_model counts the source latency in, so it is set to zero for the model.
+# write_timing_model also counts the clock port's driving cell into every arc, which makes
+# hold at the top look better than flat timing, so the model's constraints leave it out.
 set clock_tree_built 1
-read_sdc flow/asrc_func.sdc
+set in [open flow/asrc_func.sdc]
+set sdc [read $in]
+close $in
+if {[regsub -all -line {^set_driving_cell [^\n]*\[get_ports clk\]$} $sdc {} sdc] != 1} {
+    utl::error FLW 962 "The clock port's set_driving_cell is not one line of the SDC."
+}
+set out [open $views/model_$corner.sdc w]
+puts -nonewline $out $sdc
+close $out
+read_sdc $views/model_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/asrc_$corner.spef
 set_clock_latency -source 0 [all_clocks]
