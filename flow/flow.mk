@@ -7,7 +7,8 @@
 
 FLOW_WORK ?= build/asrc
 FLOW_CONFIG ?= flow/config.mk
-NUM_CORES ?= 4
+# Placement and routing repeat exactly only at a fixed thread count, and the recorded runs used eight.
+NUM_CORES ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results
 FLOW_LOGS = $(FLOW_WORK)/logs
 FLOW_REPORTS = $(FLOW_WORK)/reports
