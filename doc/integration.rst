@@ -63,8 +63,8 @@ The block's static IR drop was analysed with sources only at such crossings,
 for chip straps of one VDD and one VSS every 200 um (VDD at y = 100, 300, 500
 and 700 um, VSS at y = 200, 400 and 600 um of the block). A chip grid at
 least that dense keeps the block's own drop at or below the figure of the
-sign-off run. On the first routed layout that was 0.097% on VDD and 0.043%
-on VSS at 56.1 mW, against a limit of 3% per rail that the chip shares out
+sign-off run. On the second routed layout that was 0.084% on VDD and 0.051%
+on VSS at 57.2 mW, against a limit of 3% per rail that the chip shares out
 between its levels.
 
 Hand-off views
@@ -102,19 +102,21 @@ The sign-off command does not trace scan chains or report single loops, so
 netlist and GDS: a flush of every scan chain (with the exit sequence above),
 the four-state reset check, the slack of each lane's accumulate loop and of
 each SRAM read at both corners, the core and channel utilization with clock
-insertion delay and skew, and the absence of TopMetal2 shapes. On the first
+insertion delay and skew, and the absence of TopMetal2 shapes. On the second
 routed layout they gave:
 
 ========================================= ================= =================
 figure                                    slow              fast
 ========================================= ================= =================
-accumulate loop setup, lane 0 and lane 1  1.020 / 0.907 ns  4.566 / 4.522 ns
-accumulate loop hold, lane 0 and lane 1   0.730 / 0.743 ns  0.264 / 0.268 ns
-worst SRAM read setup (u_hist/u_ram)      0.169 ns          4.506 ns
-clock insertion delay to the flops        2.153 to 2.611 ns 0.988 to 1.170 ns
-skew over all clock pins                  0.458 ns          0.182 ns
+accumulate loop setup, lane 0 and lane 1  1.215 / 1.378 ns  4.770 / 4.783 ns
+accumulate loop hold, lane 0 and lane 1   0.860 / 0.731 ns  0.311 / 0.267 ns
+worst SRAM read setup (u_lane1/u_dh_odd)  0.240 ns          4.560 ns
+clock insertion delay to the flops        2.095 to 2.574 ns 0.945 to 1.136 ns
+skew over all clock pins                  0.479 ns          0.191 ns
+core utilization                          56.6%             56.6%
 ========================================= ================= =================
 
-These figures were read with the kit's newer Liberty copies; the check now
-reads the platform's copies, as the flow and the sign-off timing do, so the
-next run's figures will differ by up to about 0.3 ns at the slow corner.
+The figures are read with the platform's Liberty copies, as the flow and
+the sign-off timing use them. The SDC sets no slew limit on clock paths, so
+there is no own check of clock-pin slew. Sign-off holds it to 150 ps at the
+typical corner, and the second routed layout has 77 ps at most.

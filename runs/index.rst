@@ -32,6 +32,13 @@ freeze 2        bb348e1, stamping     place      +0.025    0         -0.567    -
                 in parallel
 freeze 2        same                  cts        +0.031    0         +0.050    --       --         --                   --
 freeze 2        same                  grt        +0.002    0         -0.017    0        --         --                   --
+freeze 2        same                  route      --        --        --        --       0 router   --                   24 min
+freeze 2        6c22d24, ECO in       eco        +0.119    0         +0.060    --       0 router   --                   15 min
+                rounds
+freeze 2        same                  final      +0.119    0         +0.074    --       --         670,900 (56.6%)      5 min
+freeze 2        same                  sign-off   +0.124    0         +0.074    --       0          670,900 (56.6%)      43 min
+clean           22d46c4, clean        signoff    +0.124    0         +0.074    0        0          670,900 (56.6%)      122 min
+                checkout, one run
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -47,8 +54,11 @@ Records:
 - Metal5 straps over the cells: why the grid's Metal5 straps run mid-row.
 - First pass from placement to sign-off: SRAM clocks on the register tree,
   global and detailed route, the final misses and the ECO.
+- Second pass to sign-off: detailed route of the post-freeze RTL, the ECO in
+  rounds with buffers at SRAM pins, and ``make signoff`` from a clean
+  checkout, which ended in SIGNOFF PASS.
 
-The final layout of the first back-end pass, with cells coloured by unit
+The final layout of the second back-end pass, with cells coloured by unit
 (grey for fill and for gates that flat synthesis left without a unit name):
 
 .. image:: final_layout.png
