@@ -333,12 +333,34 @@ Own checks
 ----------
 
 The sign-off command does not trace scan chains or report single loops, so
-``scripts/own_checks.sh`` runs six short checks on the final database,
+``scripts/own_checks.sh`` runs seven short checks on the final database,
 netlist and GDS: a flush of every scan chain (with the exit sequence above),
 the four-state reset check, the slack of each lane's accumulate loop and of
 each SRAM read at both corners as above, the core and channel utilization
-with clock insertion delay and skew, the clock figures per region, and the
-absence of TopMetal2 shapes.
+with clock insertion delay and skew, the clock figures per region, the
+absence of TopMetal2 shapes, and the density of the layers the block owns.
+
+The kit's density deck is a chip-level rule set and also asks for 25% of
+TopMetal2, which the block must leave empty. The density check therefore
+takes over its rules for Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and
+fails on any shape on TopMetal2. It combines the purposes as the deck does
+(Activ with its mask and fill, the metals with their fill and without slits)
+and reads the layer numbers and limits from the kit at run time. The die is
+the top cell's extent, as in the deck, because the GDS has no prBoundary
+drawing shape.
+
+The 800 um windows step by 400 um from the lower left corner, and one more
+window ends at the right edge. Each window is clipped to the die, which on a
+die 785.4 um high gives one row of seven windows. Note that the deck's own
+window pass lets windows overhang the die, counts the overhang as empty and
+then keeps only the windows inside the die. On a die lower than 800 um it
+therefore reports no window at all, even on the GDS before fill, where every
+Metal2 window is under 25%.
+
+On the filled GDS of run closure 1 the check matches the deck's die figures
+in the table above to within 0.01%. The lowest window is Metal4 at 31.25%
+(x from 400 to 1200 um) against the 25% minimum, and the check takes about
+100 s on four threads.
 
 The figures are read with the platform's Liberty copies, as the flow and
 the sign-off timing use them. The SDC sets no slew limit on clock paths, so

@@ -262,6 +262,9 @@ def main():
         ("seq", ["u_seq", "u_hist", "u_coef/decim_"], [channels["lower"][0] + MOUTH_WIDTH, channels["lower"][1],
                                                        channels["lower"][2] - MOUTH_WIDTH, channels["lower"][3]]),
     ]
+    # The decimation table's macro faces the lower channel, so its registers, its clock gate and
+    # the gates that feed only them are placed there, though they belong to u_coef.
+    cones = {"seq": ["u_coef/decim_", "u_coef/u_cg_decim.", "u_coef/u_ram_dec."]}
     regions = []
     for name, parts, box in plans:
         box = on_rows(box)
@@ -272,6 +275,8 @@ def main():
         room = (box[2] - box[0]) * (box[3] - box[1])
         regions.append({"name": name, "box": box, "members": members, "excluded": sorted(excluded),
                         "cell_area_um2": round(area, 1), "fill": round(area / room, 3)})
+        if name in cones:
+            regions[-1]["cones"] = cones[name]
     for index, region in enumerate(regions):
         box = region["box"]
         # The placer spreads each region to the placement density, which is below the channels' limit.

@@ -26,12 +26,33 @@ proc make_unit_regions {} {
         set counts($name) 0
     }
 
+    # Members by connectivity
+    # A region can name the registers, clock gates and macros of a table that its unit shares
+    # with another region. Those cells and the unnamed gates that feed only them join this
+    # region whatever their instance name.
+    set cone_region [dict create]
+    foreach region_plan [dict get $plan regions] {
+        if {![dict exists $region_plan cones]} {
+            continue
+        }
+        set name [dict get $region_plan name]
+        foreach inst_name [table_cells $block [dict get $region_plan cones]] {
+            dict set cone_region $inst_name $name
+        }
+    }
+
     # Members by instance name
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
         set inst_name [$inst getName]
+        if {[dict exists $cone_region $inst_name]} {
+            set name [dict get $cone_region $inst_name]
+            $groups($name) addInst $inst
+            incr counts($name)
+            continue
+        }
         foreach name [array names groups] {
             set member 0
             foreach prefix $members($name) {
@@ -59,16 +80,88 @@ proc make_unit_regions {} {
     }
 }
 
+proc sequential_cell {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [regexp {^sg13g2_(s?df|s?dl|s?lgcp)} [$master getName]]}
+}
+
+# Cells of a table: the sequential cells whose names start with one of the seeds, and every
+# gate of the same unit whose loads all lie in the table, found backwards to a fixed point.
+# A gate that also feeds the rest of the unit stays with the unit.
+proc table_cells {block seeds} {
+    set unit [lindex [split [lindex $seeds 0] /] 0]/
+    set table [dict create]
+    set front {}
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        foreach seed $seeds {
+            if {[string first $seed $inst_name] == 0} {
+                dict set table $inst_name $inst
+                lappend front $inst
+                break
+            }
+        }
+    }
+    while {[llength $front] > 0} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set source [$driver getInst]
+                set source_name [$source getName]
+                if {[string first $unit $source_name] != 0 || [dict exists $table $source_name]
+                        || [sequential_cell $source]} {
+                    continue
+                }
+                set only_table 1
+                foreach output [$source getITerms] {
+                    set output_net [$output getNet]
+                    if {![$output isOutputSignal] || $output_net eq "NULL"} {
+                        continue
+                    }
+                    foreach load [$output_net getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $table [[$load getInst] getName]]} {
+                            set only_table 0
+                        }
+                    }
+                    if {[llength [$output_net getBTerms]] > 0} {
+                        set only_table 0
+                    }
+                }
+                if {$only_table} {
+                    dict set table $source_name $source
+                    lappend next $source
+                }
+            }
+        }
+        set front $next
+    }
+    set cells [lmap {inst_name inst} $table {expr {[[$inst getMaster] isBlock] ? [continue] : $inst_name}}]
+    utl::info FLW 1017 "The table of [join $seeds {, }] holds [llength $cells] cells."
+    return $cells
+}
+
 # Buffers that repair adds join no group, so legalization would push each of them out of the
 # fences, up to hundreds of microns from its net, or fail (DPL-0036). Ahead of every detailed
-# placement, such a cell joins the group of the region that it sits in or within 60 um of,
-# which takes in the buffers that repair puts on the macros' pins.
+# placement, such a cell joins the group of the region that it sits in, or else of the nearest
+# region within 60 um, which takes in the buffers that repair puts on the macros' pins.
 # A buffer is never pulled to its unit by name, because repair names a wire buffer after its
 # driver's module, and that buffer must stay where repair put it along the wire.
+# A cell that joins a region from outside is first moved to the nearest point inside it. The
+# legalizer otherwise fails to place it in one pass and then places the whole group again
+# from scratch, which left a hole in the middle of a region and added 18% of wire.
 proc adopt_region_cells {{reach_um 60.0}} {
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu $reach_um]
     set adopted 0
+    set moved 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
             continue
@@ -76,22 +169,35 @@ proc adopt_region_cells {{reach_um 60.0}} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set nearest_distance [expr {$reach + 1}]
         foreach region [$block getRegions] {
-            set near 0
             foreach boundary [$region getBoundaries] {
-                if {$x >= [$boundary xMin] - $reach && $x < [$boundary xMax] + $reach
-                        && $y >= [$boundary yMin] - $reach && $y < [$boundary yMax] + $reach} {
-                    set near 1
+                set dx [expr {max([$boundary xMin] - $x, $x - [$boundary xMax], 0)}]
+                set dy [expr {max([$boundary yMin] - $y, $y - [$boundary yMax], 0)}]
+                set distance [expr {max($dx, $dy)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $region
+                    set nearest_boundary $boundary
+                    set nearest_distance $distance
                 }
             }
-            if {$near} {
-                [$block findGroup [$region getName]] addInst $inst
-                incr adopted
-                break
-            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        [$block findGroup [$nearest getName]] addInst $inst
+        incr adopted
+        if {$nearest_distance > 0} {
+            set width [expr {[$box xMax] - [$box xMin]}]
+            set height [expr {[$box yMax] - [$box yMin]}]
+            $inst setLocation \
+                [expr {min(max([$box xMin], [$nearest_boundary xMin]), [$nearest_boundary xMax] - $width)}] \
+                [expr {min(max([$box yMin], [$nearest_boundary yMin]), [$nearest_boundary yMax] - $height)}]
+            incr moved
         }
     }
-    utl::info FLW 1013 "$adopted cells without a unit joined the region that they sit in or beside."
+    utl::info FLW 1013 "$adopted cells without a unit joined the region that they sit in or beside, $moved of them moved inside it."
 }
 
 # The clock tree and global route stages legalize inside the stock scripts, with no hook in

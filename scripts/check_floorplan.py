@@ -41,6 +41,10 @@ PIN_EDGES = {
     "south": ["out_valid", "out_data", "out_ready"],
     "west": ["clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out"],
 }
+# The decimation table: its registers, its clock gate and its macro, which faces the lower channel
+DECIMATION_TABLE = ("u_coef/decim_", "u_coef/u_cg_decim.", "u_coef/u_ram_dec.")
+DECIMATION_GATE = "u_coef/u_cg_decim."
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df|s?dl|s?lgcp)")
 FIRST_STAGE = re.compile(r"u_ratio[./]u_sync_fs_(in|out)[./]stage1_q|^reset_stage1")
 SCAN_MASTER = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_(df|dl)")
@@ -206,9 +210,79 @@ def read_plan(path):
     return plan
 
 
-def member_of(name, region):
+def member_of(name, region, tables):
+    if name in tables:
+        return tables[name] == region["name"]
     return (any(name.startswith(prefix) for prefix in region["members"])
             and not any(name.startswith(prefix) for prefix in region["excluded"]))
+
+
+def table_cells(block, seeds):
+    """Seed cells by name and the gates of the same unit whose loads all lie among them."""
+    unit = seeds[0].split("/")[0] + "/"
+    table = {inst.getName(): inst for inst in block.getInsts()
+             if any(inst.getName().startswith(seed) for seed in seeds)}
+    front = list(table.values())
+    while front:
+        following = []
+        for inst in front:
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if not iterm.isInputSignal() or net is None or net.getSigType() != "SIGNAL":
+                    continue
+                driver = net.getFirstOutput()
+                if driver is None:
+                    continue
+                source = driver.getInst()
+                name = source.getName()
+                master = source.getMaster()
+                if (not name.startswith(unit) or name in table or master.isBlock()
+                        or SEQUENTIAL.match(master.getName())):
+                    continue
+                loads_in_table = True
+                for output in source.getITerms():
+                    output_net = output.getNet()
+                    if not output.isOutputSignal() or output_net is None:
+                        continue
+                    if output_net.getBTerms() or any(load.isInputSignal() and load.getInst().getName() not in table
+                                                     for load in output_net.getITerms()):
+                        loads_in_table = False
+                if loads_in_table:
+                    table[name] = source
+                    following.append(source)
+        front = following
+    return {name: inst for name, inst in table.items() if not inst.getMaster().isBlock()}
+
+
+def check_decimation_table(block, plan):
+    """The decimation table counted as a group of its own, which must sit in the lower channel."""
+    since = len(failures)
+    lower = [region for region in plan["regions"] if region["name"] == "seq"]
+    if not lower:
+        fail("decimation table: the plan has no region seq")
+        return
+    box = lower[0]["box"]
+    table = table_cells(block, list(DECIMATION_TABLE))
+    total = inside = 0.0
+    for name, inst in table.items():
+        cell = box_um(block, inst.getBBox())
+        area = (cell[2] - cell[0]) * (cell[3] - cell[1])
+        width = min(cell[2], box[2]) - max(cell[0], box[0])
+        height = min(cell[3], box[3]) - max(cell[1], box[1])
+        total += area
+        inside += width * height if width > 0 and height > 0 else 0.0
+        if name.startswith(DECIMATION_GATE) and (width <= 0 or height <= 0):
+            fail(f"decimation table: its clock gate {name} at ({cell[0]:.1f}, {cell[1]:.1f}) is outside region seq")
+    if not table or total == 0:
+        fail("decimation table: no placed cell found")
+        return
+    if not any(name.startswith(DECIMATION_GATE) for name in table):
+        fail(f"decimation table: no clock gate {DECIMATION_GATE}*")
+    share = inside / total
+    print(f"group decimation table {len(table)} cells, {total:,.0f} um2, {share:7.2%} inside region seq")
+    if share < REGION_SHARE:
+        fail(f"decimation table: {share:.1%} of its cell area is inside region seq, bar {REGION_SHARE:.0%}")
+    passed("the decimation table and its clock gate sit in the lower channel", since)
 
 
 def check_regions(block, plan):
@@ -221,6 +295,10 @@ def check_regions(block, plan):
             continue
         cells.append((inst.getName(), box_um(block, inst.getBBox()), inst.getGroup(),
                       bool(ADDED_BUFFER.search(inst.getName()))))
+    tables = {}
+    for region in plan["regions"]:
+        if region.get("cones"):
+            tables.update({cell_name: region["name"] for cell_name in table_cells(block, region["cones"])})
     for region in plan["regions"]:
         name, box = region["name"], region["box"]
         found = block.findRegion(name)
@@ -239,7 +317,7 @@ def check_regions(block, plan):
             height = min(cell[3], box[3]) - max(cell[1], box[1])
             overlap = width * height if width > 0 and height > 0 else 0.0
             occupied += overlap
-            if member_of(cell_name, region) and not added:
+            if member_of(cell_name, region, tables) and not added:
                 total += (cell[2] - cell[0]) * (cell[3] - cell[1])
                 inside += overlap
                 if group is None or group.getName() != name:
@@ -520,6 +598,7 @@ def main():
         check_channels(placed, found)
         if plan is not None:
             check_regions(placed, plan)
+            check_decimation_table(placed, plan)
         check_pins(placed, found)
         check_top_metal(placed)
         check_scan(placed)

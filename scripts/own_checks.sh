@@ -95,10 +95,11 @@ check loop_slack corners scripts/loop_slack.tcl
 check tree corners scripts/tree_and_density.tcl
 check clock corners scripts/clock_columns.tcl
 check topmetal2 klayout -b -r scripts/top_metal2.py -rd gds="$gds"
+check density klayout -b -r scripts/check_density.py -rd gds="$gds" -rd threads=4
 
 if [ $failed -eq 0 ]; then
-    echo "own checks: all 6 passed"
+    echo "own checks: all 7 passed"
 else
-    echo "own checks: $failed of 6 failed"
+    echo "own checks: $failed of 7 failed"
 fi
 [ $failed -eq 0 ]
