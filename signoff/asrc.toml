@@ -80,9 +80,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# The layout is filled for density after streaming, in its top cell
+# The kit's density deck is the chip's rule set: its TM2.c asks for TopMetal2, which the chip
+# draws. The block's own layers are filled and measured by scripts/check_density.py instead.
 [decks]
-density = true
+density = false
 
 # A macro turned over in the floorplan script must stop the floorplan check
 [[fault]]
@@ -107,3 +108,19 @@ build = '''sed -i '0,/"TopMetal1", [0-9.]*, 200.0/s//"TopMetal1", 1.0, 200.0/' s
 command = "make check-floorplan CHECK_AFTER="
 says = "differs from the straps"
 needs = ["build/asrc/results/2_floorplan.odb", "build/asrc/results/3_place.odb"]
+
+# The decimation clock gate moved back to the upper channel must stop the floorplan check
+[[fault]]
+name = "decimation_gate_upper"
+build = """printf '%s\n' 'import odb' 'db = odb.dbDatabase.create()' 'odb.read_db(db, "build/asrc/results/3_place.odb")' 'block = db.getChip().getBlock()' 'box = block.findRegion("coef").getBoundaries()[0]' 'block.findInst("u_coef/u_cg_decim.u_gate").setLocation((box.xMin() + box.xMax()) // 2, box.yMin())' 'odb.write_db(db, "build/asrc/results/3_place.odb")' > build/move_gate.py && openroad -python -no_init -no_splash -exit build/move_gate.py"""
+command = "make check-floorplan CHECK_AFTER="
+says = "is outside region seq"
+needs = ["build/asrc/results/2_floorplan.odb", "build/asrc/results/3_place.odb", "build/asrc/floorplan/floorplan.json"]
+
+# Density fill stripped from the final GDS must stop the density check
+[[fault]]
+name = "fill_stripped"
+build = "python3 -c 'import klayout.db as db; f = \"build/asrc/results/6_final.gds\"; layout = db.Layout(); layout.read(f); top = layout.cell(\"asrc\"); [top.shapes(i).clear() for i in layout.layer_indexes() if layout.get_info(i).datatype == 22]; layout.write(f)'"
+command = "klayout -b -r scripts/check_density.py -rd gds=build/asrc/results/6_final.gds"
+says = "density figures out of the kit's ranges"
+needs = ["build/asrc/results/6_final.gds"]
