@@ -44,14 +44,22 @@ proc constrain {} {
     set_propagated_clock [all_clocks]
 }
 
+# Setup margin for the density fill
+# The fill goes into the GDS after this stage, so the extraction here leaves it out. Wires
+# with little slack are kept clear of it (fill_keepout.tcl), and on closure 1 such wires still
+# lost up to 0.09 ns at the slow corner to fill counted as ground, so setup is met here with
+# 0.15 ns to spare.
+set setup_margin 0.15
+
 # Misses of the extracted layout, one line each, and "ECO clean" when there are none.
 # Both corners are loaded, so the worst slack of each kind is the worse corner's.
 proc misses {} {
+    global setup_margin
     set count 0
-    foreach {kind min_max} {setup max hold min} {
+    foreach {kind min_max margin} [list setup max $setup_margin hold min 0] {
         set slack [sta::worst_slack_cmd $min_max]
         puts "eco worst $kind slack [sta::format_time $slack 3] ns"
-        if {$slack < 0} { incr count }
+        if {$slack < $margin} { incr count }
     }
     foreach kind {slew capacitance} {
         set pins [sta::max_${kind}_violation_count]
@@ -146,7 +154,7 @@ utl::info FLW 972 "$count SRAM pins buffered."
 # are estimated from placement. Without that they would have no wire at all (EST-0027).
 est::set_parasitics_src placement
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup_margin 0.03 -hold_margin 0.08 -verbose
+repair_timing -setup_margin [expr {$setup_margin + 0.03}] -hold_margin 0.08 -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -1,5 +1,5 @@
 # Density fill in the top cell of the streamed GDS
-# klayout -b -r flow/fill.py -rd gds=FILE -rd layer=NAME -rd strip=I/N -rd out=PART [-rd top=CELL]
+# klayout -b -r flow/fill.py -rd gds=FILE -rd layer=NAME -rd strip=I/N -rd out=PART [-rd keepout=FILE] [-rd top=CELL]
 # klayout -b -r flow/fill.py -rd gds=FILE -rd parts="PART ..." [-rd out=FILE] [-rd top=CELL]
 
 import sys
@@ -101,8 +101,9 @@ def fill_boxes(allowed, layer, sizes):
 # stands in for the wells and gates inside it and already holds the 0.24 um by which NWell
 # overhangs it, so the fill keeps the 1.0 um from a well edge and 1.1 um from poly that the
 # rules ask. GatPoly needs no fill, as the cells give 22% against a minimum of 15%.
-# Metal fill keeps 0.6 um from the wires on Metal1 and 0.5 um on Metal3, over the rules' 0.42 um.
-# Metal2 is routed densest and gets only the 0.42 um, or it stays under 35%. Metal4 and
+# Metal fill keeps 0.6 um from the wires on Metal1, over the rules' 0.42 um. Metal2 and Metal3
+# are routed densest and get only the 0.42 um, or they stay under 35% once the fill also
+# keeps clear of the wires with little slack (below). Metal4 and
 # Metal5 have room to spare, so their fill keeps 1.0 um and uses smaller boxes, which takes
 # them to about 40% rather than 50% and cuts the capacitance that fill adds to the long nets
 # up there. Metal1 to Metal4 stay off the SRAMs, whose own layout is dense already, and Metal5
@@ -111,7 +112,7 @@ LAYERS = {
     "Activ": (1, 1.5, [(4.8, 4.8, 0.5), (1.6, 1.6, 0.5)]),
     "Metal1": (8, 0.6, [(2.0, 2.0, 0.6), (1.0, 1.0, 0.6)]),
     "Metal2": (10, 0.42, [(3.0, 3.0, 0.42), (1.0, 1.0, 0.42)]),
-    "Metal3": (30, 0.5, [(3.0, 3.0, 0.5), (1.0, 1.0, 0.5)]),
+    "Metal3": (30, 0.42, [(3.0, 3.0, 0.42), (1.0, 1.0, 0.42)]),
     "Metal4": (50, 1.0, [(2.0, 2.0, 0.6), (1.0, 1.0, 0.6)]),
     "Metal5": (67, 1.0, [(2.0, 2.0, 0.6), (1.0, 1.0, 0.6)]),
     "TopMetal1": (126, 3.0, [(8.0, 8.0, 6.0)]),
@@ -120,6 +121,40 @@ LAYERS = {
 
 # A strip of the die, for one of several runs side by side. Its fill keeps half a spacing from
 # the strip's inner edges, so that the fill of two strips keeps the full spacing.
+# Wires that cannot afford the fill's capacitance (flow/fill_keepout.tcl) keep it off their own
+# layer by KEEPOUT_SAME and off the layers above and below by KEEPOUT_ADJACENT, in um.
+KEEPOUT_SAME = 1.0
+KEEPOUT_ADJACENT = 0.6
+ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+
+
+def read_keepout(path):
+    wires = {name: pya.Region() for name in ROUTING}
+    with open(path) as keepout:
+        for line in keepout:
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in wires:
+                fail(f"unread line in {path}: {line.strip()}")
+            left, bottom, right, top_edge = (um(float(value)) for value in fields[1:])
+            wires[fields[0]].insert(pya.Box(left, bottom, right, top_edge))
+    if not any(region.count() for region in wires.values()):
+        fail(f"{path} holds no wires")
+    return wires
+
+
+keepout_wires = read_keepout(arguments["keepout"]) if arguments.get("keepout") else None
+
+
+def keepout_area(name):
+    if keepout_wires is None or name not in ROUTING:
+        return pya.Region()
+    index = ROUTING.index(name)
+    area = keepout_wires[name].sized(um(KEEPOUT_SAME))
+    for neighbour in ROUTING[max(index - 1, 0):index] + ROUTING[index + 1:index + 2]:
+        area += keepout_wires[neighbour].sized(um(KEEPOUT_ADJACENT))
+    return area
+
+
 def allowed_area(name, strip, strips):
     number, space, sizes = LAYERS[name]
     box = top.bbox()
@@ -136,6 +171,7 @@ def allowed_area(name, strip, strips):
         allowed -= (cells & pya.Region(near)).sized(um(1.3)) + macros.sized(um(space))
     elif name not in ("Metal5", "TopMetal1"):
         allowed -= macros.sized(um(space))
+    allowed -= keepout_area(name) & pya.Region(near)
     return allowed
 
 

@@ -76,7 +76,7 @@ define stage_timing
 	done; done
 endef
 
-.PHONY: synth floorplan place check-floorplan cts grt route eco final fill-gds supply-sources views signoff FORCE
+.PHONY: synth floorplan place check-floorplan cts grt route eco final fill-gds fill-timing supply-sources views signoff FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -202,7 +202,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum
 	touch $@
 
 $(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.done FORCE
-	$(call content_sum,$(FINAL_INPUTS) flow/top_metal.py flow/fill.py flow/supply_sources.py $(SUPPLY_SOURCES),END)
+	$(call content_sum,$(FINAL_INPUTS) flow/top_metal.py flow/fill.py flow/fill_keepout.tcl flow/supply_sources.py \
+		$(SUPPLY_SOURCES),END)
 
 # Density fill in the top cell of the GDS
 # Each layer is filled in strips, four runs side by side, and the parts are then merged. The
@@ -210,11 +211,21 @@ $(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.done FORCE
 FILL_LAYERS = Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_STRIPS = 4
 FILL_WORK = $(FLOW_WORK)/fill
+# The fill keeps clear of clock nets and of nets with less setup slack than this, in ns at the
+# slow corner, read from the ECO's last extraction.
+FILL_MARGIN = 0.6
+FILL_KEEPOUT = $(FLOW_WORK)/fill_keepout.txt
+define fill_keepout
+	FILL_LIBS="$(FLOW_SLOW_LIBS)" FILL_ODB=$(FLOW_RESULTS)/6_final.odb FILL_SPEF=$(FLOW_WORK)/eco/slow.spef \
+		FILL_MARGIN=$(FILL_MARGIN) FILL_KEEPOUT=$(FILL_KEEPOUT) openroad -no_init -no_splash -exit -threads 1 \
+		flow/fill_keepout.tcl > $(FLOW_LOGS)/6_fill_keepout.log 2>&1 || { tail -5 $(FLOW_LOGS)/6_fill_keepout.log; exit 1; }
+	grep -E 'FLW-111[03]' $(FLOW_LOGS)/6_fill_keepout.log
+endef
 define density_fill
 	rm -rf $(FILL_WORK) $(FLOW_LOGS)/6_density_fill* && mkdir -p $(FILL_WORK)
 	for layer in $(FILL_LAYERS); do for strip in $$(seq 0 $$(($(FILL_STRIPS) - 1))); do echo $$layer $$strip; done; done | \
 		xargs -P 4 -L 1 sh -c 'klayout -b -r flow/fill.py -rd gds=$(1) -rd layer=$$0 -rd strip=$$1/$(FILL_STRIPS) \
-			-rd out=$(FILL_WORK)/$$0_$$1.gds > $(FLOW_LOGS)/6_density_fill_$$0_$$1.log 2>&1 || \
+			-rd keepout=$(FILL_KEEPOUT) -rd out=$(FILL_WORK)/$$0_$$1.gds > $(FLOW_LOGS)/6_density_fill_$$0_$$1.log 2>&1 || \
 			{ tail -5 $(FLOW_LOGS)/6_density_fill_$$0_$$1.log; exit 1; }'
 	test $$(ls $(FILL_WORK)/*.gds | wc -l) -eq $$(($(words $(FILL_LAYERS)) * $(FILL_STRIPS)))
 	klayout -b -r flow/fill.py -rd gds=$(1) -rd parts="$$(ls $(FILL_WORK)/*.gds)" \
@@ -223,6 +234,7 @@ define density_fill
 endef
 
 fill-gds:
+	$(call fill_keepout)
 	$(call density_fill,$(FLOW_RESULTS)/6_final.gds)
 	klayout -b -r flow/top_metal.py -rd gds=$(FLOW_RESULTS)/6_final.gds
 
@@ -233,11 +245,38 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(call fill_keepout)
 	$(call density_fill,$(FLOW_RESULTS)/6_final.gds)
 	klayout -b -r flow/top_metal.py -rd gds=$(FLOW_RESULTS)/6_final.gds
 	openroad -python -no_init -no_splash -exit flow/supply_sources.py $(FLOW_RESULTS)/6_final.odb $(SUPPLY_SOURCES) --check
 	openroad -python -no_init -no_splash -exit flow/layout_picture.py $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/6_final
 	touch $@
+
+# Timing with the fill
+# The fill floats, and sign-off, the ECO and the hand-off views extract the layout without it.
+# Here the fill of the final GDS joins VSS in a copy of the final database, which bounds its
+# load from above, and the layout is timed in both modes at both corners.
+FILL_TIMING = $(FLOW_WORK)/fill_timing
+FILL_TIMING_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FILL_TIMING_GDS ?= $(FLOW_RESULTS)/6_final.gds
+fill-timing:
+	rm -rf $(FILL_TIMING) && mkdir -p $(FILL_TIMING)
+	klayout -b -r scripts/fill_boxes.py -rd gds=$(FILL_TIMING_GDS) -rd out=$(FILL_TIMING)/boxes.txt
+	status=0; pids=; for corner in slow fast; do \
+		libs="$(FLOW_SLOW_LIBS)"; test $$corner = slow || libs="$(FLOW_FAST_LIBS)"; \
+		FILL_CORNER=$$corner FILL_LIBS="$$libs" FILL_ODB=$(FILL_TIMING_ODB) FILL_BOXES=$(FILL_TIMING)/boxes.txt \
+			FILL_SPEF=$(FILL_TIMING)/$$corner.spef openroad -no_init -no_splash -exit -threads 2 \
+			scripts/fill_parasitics.tcl > $(FILL_TIMING)/parasitics_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status = 0 || { tail $(FILL_TIMING)/parasitics_*.log; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+		libs="$(FLOW_SLOW_LIBS)"; test $$corner = slow || libs="$(FLOW_FAST_LIBS)"; \
+		FLOW_RESULTS=$(FLOW_RESULTS) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LIBS="$$libs" \
+			TIMING_ODB=$(FILL_TIMING_ODB) TIMING_PARASITICS=spef TIMING_SPEF=$(FILL_TIMING)/$$corner.spef TIMING_TREE=1 \
+			openroad -no_init -no_splash -exit -threads 1 flow/timing_report.tcl \
+			> $(FILL_TIMING)/timing_$${mode}_$$corner.txt 2>&1 & \
+	done; done; wait
+	python3 scripts/fill_slack.py $(FILL_TIMING)/timing_*.txt
 
 # Supply feed points for sign-off, from the TopMetal1 straps of the floorplan
 supply-sources: $(FLOW_STAMPS)/floorplan.done

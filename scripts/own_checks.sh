@@ -96,10 +96,11 @@ check tree corners scripts/tree_and_density.tcl
 check clock corners scripts/clock_columns.tcl
 check topmetal2 klayout -b -r scripts/top_metal2.py -rd gds="$gds"
 check density klayout -b -r scripts/check_density.py -rd gds="$gds" -rd threads=4
+check fill_timing make --no-print-directory fill-timing FILL_TIMING_ODB="$odb" FILL_TIMING_GDS="$gds"
 
 if [ $failed -eq 0 ]; then
-    echo "own checks: all 7 passed"
+    echo "own checks: all 8 passed"
 else
-    echo "own checks: $failed of 7 failed"
+    echo "own checks: $failed of 8 failed"
 fi
 [ $failed -eq 0 ]
