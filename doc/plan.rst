@@ -235,9 +235,19 @@ lane1    ``u_lane1``                               784.32 x 498.96 34.9%
 in_port  ``u_in_port``                             340.32 x 366.66 50.5%
 out_port ``u_out_port``, ``u_cfg``                 340.32 x 306.18 50.5%
 ratio    ``u_ratio``                               340.80 x 347.76 50.4%
-coef     ``u_coef`` but its decimation registers   704.16 x 132.30 50.5%
-seq      ``u_seq``, ``u_hist``, ``u_coef.decim_*`` 704.16 x 132.30 49.9%
+coef     ``u_coef`` but its decimation table       704.16 x 132.30 50.5%
+seq      ``u_seq``, ``u_hist``, decimation table   704.16 x 132.30 49.9%
 ======== ========================================= =============== ===========
+
+The decimation table's macro (``u_coef/u_ram_dec``) faces the lower channel,
+while the rest of ``u_coef`` works in the upper one. Its registers
+(``u_coef/decim_*``), its clock gate ``u_cg_decim`` and every gate of
+``u_coef`` whose loads all lie among them therefore go to the lower channel.
+The region script finds those gates from the registers, the gate and the
+macro backwards to a fixed point (408 cells at synthesis). A gate that also
+feeds the rest of ``u_coef`` stays in the upper channel. The fill column
+above counts the table with ``u_coef`` by name, so the lower channel holds
+about 1.5 points more than it shows.
 
 The ratio tracker was planned beside the input port. At 50% the two need
 245,000 um2, and the north half of the west gap column has 133,000 um2, so
@@ -247,13 +257,17 @@ to its synchronizer's first stage has a whole cycle. The room between the
 regions (the middle of the west gap column, most of the east one, the strips
 beside the lanes' macros and the channel mouths) takes the top-level cells
 and the clock and repair buffers that land outside the regions. A buffer
-that lands in a region or within 60 um of it joins that region before
-legalization, because the legalizer would otherwise push it out of the fence.
+that lands in a region joins it before legalization, and one that lands
+within 60 um of a region joins the nearest one and is first moved inside it.
+The legalizer would otherwise push it out of the fence, and a cell that it
+cannot place in one pass makes it place the whole region again from scratch,
+which once left a hole in the middle of the ratio region.
 
 Both placers keep a fenced cell inside its region, so the floorplan check
 requires 99% of each unit's cell area inside its region after legalization.
 The 1% allows for a few cells that legalization leaves across a region's
-edge.
+edge. It counts the decimation table as a group of its own, which must also
+have 99% of its area in the lower channel, with its clock gate there.
 
 Routing uses Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
 with Metal5 straps across each macro's Metal4 supply pins, and the block's
@@ -292,8 +306,24 @@ Density fill
 ~~~~~~~~~~~~
 
 The kit's density rules ask for 35% to 60% on Metal1 to Metal5, 25% to 70%
-on TopMetal1 and 35% to 55% on Activ. Routing alone covers 16% to 26%, so
-the GDS gets fill in tiles on those layers in its top cell after streaming,
-kept clear of cells, macros and existing shapes. GatPoly already has 22%
-against its 15%. TopMetal2 stays empty, so the rule that asks 25% of it is
-the chip's to meet.
+on TopMetal1 and 35% to 55% on Activ, over the die and in 800 um windows.
+Routing alone covers 16% to 26%, so the GDS gets fill in tiles on those
+layers in its top cell after streaming, kept clear of cells, macros and
+existing shapes. GatPoly already has 22% against its 15%. TopMetal2 stays
+empty. The kit's density deck is written for a chip and asks 25% of
+TopMetal2 too, so sign-off runs without it, and an own check measures the
+owned layers against the kit's ranges and finds TopMetal2 empty. The chip
+meets TopMetal2 density with its own grid and fill.
+
+The fill floats, and sign-off, the ECO and the hand-off SPEF and Liberty are
+extracted without it. Counted as ground, which bounds its load from above,
+fill everywhere added 8% to the net capacitance of closure 1 and cost its
+worst path 0.23 ns at the slow corner, mostly where fill lay over or under a
+wire on the next layer. So the fill keeps clear of the wires that cannot
+afford it: every clock net, and every net with less than 0.6 ns of setup
+slack at the slow corner after the ECO. It keeps 1.0 um from them on their
+own layer and 0.6 um on the layers above and below. Those wires still lose
+up to 0.09 ns, so the ECO meets setup with 0.15 ns to spare. An own check
+adds the fill of the final GDS to a copy of the database as ground wires,
+extracts both corners and fails on any negative setup or hold slack in
+either mode.
