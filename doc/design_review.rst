@@ -7,7 +7,11 @@ from a later reading of the plan (rows C), and row F from the first routed
 layout. Rows L come from a review of the signed-off layout of commit
 22d46c4 and its records, and rows P from a review of the plan changes that
 followed (unit regions, die, clock trunk and reset structure), made with
-only the requirements, the plan and the interface specification. Each row
+only the requirements, the plan and the interface specification. Rows Q come
+from the sign-off run of closure 1, and rows R from a review of the changes
+that followed (the decimation table's region and the fill designed for
+timing), made with the plan, the interface specification and the changed
+scripts, and worked on the closure 1 layout and the new placement. Each row
 gives the failing case,
 its severity, the fix and the bench run or flow result that covers it. Bench
 runs are named by their ``+test`` argument.
@@ -216,3 +220,63 @@ runs are named by their ``+test`` argument.
      - The plan gave no area per unit, so the regions' densities could not be checked.
      - The plan's region table gives each region's size and fill from the synthesized area.
      - floorplan check (region density at most 65%)
+   * - Q1
+     - serious
+     - ``u_coef`` was split between the centre channels by instance name. The decimation registers sat in the lower channel, their unnamed gates and the clock gate ``u_cg_decim`` in the upper one, so ten nets over the middle macros reached 0.30 to 0.34 pF against 0.30 pF, and 48 capture registers got their clock 0.86 ns late (port-register skew 0.855 ns against 0.6 ns in shift mode).
+     - The decimation table's registers, its clock gate and every gate of ``u_coef`` whose loads all lie in it go to the lower channel, found by connectivity. The floorplan check counts the table as a group of its own.
+     - floorplan check and its fault ``decimation_gate_upper``, sign-off of run closure 2
+   * - Q2
+     - minor
+     - With its density option on, sign-off applies the kit's chip-level rule TM2.c (25% TopMetal2) to a block that must leave TopMetal2 empty.
+     - Sign-off runs without the density option, as for a block. ``scripts/check_density.py`` measures the owned layers over the die and in 800 um windows and finds TopMetal2 empty.
+     - own check ``density`` and its fault ``fill_stripped``
+   * - Q3
+     - serious
+     - The fill is in the GDS only, so every timing figure left it out. Counted as ground it took setup at slow from +0.057 to -0.174 ns on closure 1 (8.2% more net capacitance).
+     - The fill keeps clear of clock nets and of nets under 0.6 ns of setup slack, and the ECO keeps a setup margin. An own check times the layout with the fill counted as ground.
+     - own check ``fill_timing``, run closure 2
+   * - Q4
+     - serious
+     - A buffer of the ratio tracker that sat in its own region joined lane 1's region, 60 um away, and the legalizer, unable to place it in one pass, placed the whole ratio region again from scratch: 44 um of mean displacement there, a hole in the middle of the region, 18% more wire and -2.8 ns at placement.
+     - A cell joins the region that it sits in first, else the nearest one within 60 um, and is moved inside it before legalization.
+     - run closure 2 (placement 2.7 um mean displacement, 5% wire)
+   * - R1
+     - minor
+     - The ECO's setup margin was set from the worst path's loss to the fill (0.09 ns). Paths of kept wires lost up to 0.12 ns on closure 1, so 0.15 ns left 0.03 ns.
+     - The margin is 0.20 ns.
+     - own check ``fill_timing`` of run closure 2
+   * - R2
+     - minor
+     - Growing TopMetal1's free area by half its 6 um spacing closed the 1.4 um keep-out gaps over kept Metal5 wires, and 636 TopMetal1 fill boxes lay over them on closure 1.
+     - Boxes that reach into the kept room are dropped after each fill pass.
+     - fill of run closure 2
+   * - R3
+     - minor
+     - Fill two layers away still added 4% to the clock nets of closure 1 (11,719 Metal5 boxes over kept Metal3 wires).
+     - Clock wires also keep the fill off the layers two above and two below. Signal wires do not, since Metal2 and Metal4 would fall under 35%.
+     - own check ``fill_timing`` of run closure 2
+   * - R4
+     - minor
+     - Counting every fill box as ground slows launch, data and capture together, so the hold figure with the fill is no bound. The worst case for hold is fill on the capture clock only.
+     - None in the flow. On closure 1 that case cost at most 22 ps and left hold at +0.086 ns. The hold figure with the fill is reported as an estimate.
+     - review measurement on closure 1
+   * - R5
+     - minor
+     - The input buffer of ``u_ram_dec`` pin A_DIN[0] lies in the output port's region, 61 um from the lower channel and beyond the 60 um reach.
+     - Accepted. The buffer sits beside its pin in the channel's mouth, and the table keeps 99.9% of its area in the lower channel.
+     - floorplan check
+   * - R6
+     - minor
+     - The plan counted 408 table cells "at synthesis", but 266 of them are tie cells made in the floorplan, and the table adds about 2 points to the lower channel.
+     - The plan gives both figures.
+     - plan
+   * - R7
+     - minor
+     - The lower channel is 59.7% full after placement and 69.7% after the clock tree, over the 65% that the floorplan check holds at placement.
+     - Accepted. The clock buffers and ties come after the check, and routing of closure 2 ended with no marker.
+     - run closure 2 (detailed routing)
+   * - R8
+     - minor
+     - The message FLW 1017 is used twice, and ``adopt_region_cells`` would move a locked cell if the regions outlived global routing.
+     - Left for the next change of the region script, since any change to it rebuilds the layout. The regions are lifted for good after global routing, so neither can act today.
+     - none

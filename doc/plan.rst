@@ -244,10 +244,11 @@ while the rest of ``u_coef`` works in the upper one. Its registers
 (``u_coef/decim_*``), its clock gate ``u_cg_decim`` and every gate of
 ``u_coef`` whose loads all lie among them therefore go to the lower channel.
 The region script finds those gates from the registers, the gate and the
-macro backwards to a fixed point (408 cells at synthesis). A gate that also
-feeds the rest of ``u_coef`` stays in the upper channel. The fill column
-above counts the table with ``u_coef`` by name, so the lower channel holds
-about 1.5 points more than it shows.
+macro backwards to a fixed point (408 cells in the floorplan database, 266 of
+them the tie cells of the macro's constant inputs). A gate that also feeds
+the rest of ``u_coef`` stays in the upper channel. The fill column above
+counts the table with ``u_coef`` by name, so the lower channel holds about
+2 points more than it shows.
 
 The ratio tracker was planned beside the input port. At 50% the two need
 245,000 um2, and the north half of the west gap column has 133,000 um2, so
@@ -322,8 +323,10 @@ worst path 0.23 ns at the slow corner, mostly where fill lay over or under a
 wire on the next layer. So the fill keeps clear of the wires that cannot
 afford it: every clock net, and every net with less than 0.6 ns of setup
 slack at the slow corner after the ECO. It keeps 1.0 um from them on their
-own layer and 0.6 um on the layers above and below. Those wires still lose
-up to 0.09 ns, so the ECO meets setup with 0.15 ns to spare. An own check
-adds the fill of the final GDS to a copy of the database as ground wires,
-extracts both corners and fails on any negative setup or hold slack in
-either mode.
+own layer and 0.6 um on the layers above and below, and clock wires also on
+the layers two above and two below. Paths of kept wires still lost up to
+0.12 ns, so the ECO meets setup with 0.20 ns to spare. An own check adds the
+fill of the final GDS to a copy of the database as ground wires, extracts
+both corners and fails on any negative setup or hold slack in either mode.
+Counting the fill as ground slows the capture clock as much as the data, so
+the hold figure is an estimate rather than a bound.

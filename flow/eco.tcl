@@ -46,10 +46,10 @@ proc constrain {} {
 
 # Setup margin for the density fill
 # The fill goes into the GDS after this stage, so the extraction here leaves it out. Wires
-# with little slack are kept clear of it (fill_keepout.tcl), and on closure 1 such wires still
-# lost up to 0.09 ns at the slow corner to fill counted as ground, so setup is met here with
-# 0.15 ns to spare.
-set setup_margin 0.15
+# with little slack are kept clear of it (fill_keepout.tcl), and on closure 1 paths of such
+# wires still lost up to 0.12 ns at the slow corner to fill counted as ground, so setup is
+# met here with 0.20 ns to spare.
+set setup_margin 0.20
 
 # Misses of the extracted layout, one line each, and "ECO clean" when there are none.
 # Both corners are loaded, so the worst slack of each kind is the worse corner's.

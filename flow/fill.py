@@ -74,19 +74,27 @@ print(f"die {top.dbbox()}, {layout.cells()} cells, macros cover {area_pct(macros
 
 # Fill in boxes of a given size and spacing, tried again with the smaller box where the larger
 # does not fit. KLayout fits the boxes into each piece of the allowed area on its own.
-def fill_boxes(allowed, layer, sizes):
+# Growing the free area by half a spacing closes gaps in it that are narrower than a spacing,
+# such as the room kept clear over a wire, so boxes that reach into the kept room are dropped.
+def fill_boxes(allowed, layer, sizes, kept=pya.Region()):
     scratch = layout.create_cell("fill_scratch")
     placed = pya.Region()
+    patterns = []
     for width, height, space in sizes:
         pattern = layout.create_cell(f"fill_{layer}_{width}_{height}")
+        patterns.append(pattern.cell_index())
         pattern.shapes(layer).insert(pya.Box(um(space / 2), um(space / 2), um(space / 2 + width), um(space / 2 + height)))
         footprint = pya.Box(0, 0, um(width + space), um(height + space))
         free = (allowed - placed.sized(um(space))).sized(um(space / 2))
         scratch.fill_region(free, pattern.cell_index(), footprint, None)
         placed = pya.Region()
         placed.insert(scratch.begin_shapes_rec(layer))
+        placed = placed.not_overlapping(kept)
+        scratch.shapes(layer).clear()
+        scratch.shapes(layer).insert(placed)
+        for instance in list(scratch.each_inst()):
+            instance.delete()
     top.shapes(layer).insert(placed)
-    patterns = list(scratch.called_cells())
     layout.delete_cell(scratch.cell_index())
     for index in patterns:
         layout.delete_cell(index)
@@ -122,21 +130,23 @@ LAYERS = {
 # A strip of the die, for one of several runs side by side. Its fill keeps half a spacing from
 # the strip's inner edges, so that the fill of two strips keeps the full spacing.
 # Wires that cannot afford the fill's capacitance (flow/fill_keepout.tcl) keep it off their own
-# layer by KEEPOUT_SAME and off the layers above and below by KEEPOUT_ADJACENT, in um.
+# layer by KEEPOUT_SAME and off the layers above and below by KEEPOUT_ADJACENT, in um. Clock
+# wires also keep it off the layers two above and two below, since fill there still added 4%
+# to the clock nets of closure 1.
 KEEPOUT_SAME = 1.0
 KEEPOUT_ADJACENT = 0.6
 ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 
 def read_keepout(path):
-    wires = {name: pya.Region() for name in ROUTING}
+    wires = {(name, kind): pya.Region() for name in ROUTING for kind in ("clock", "signal")}
     with open(path) as keepout:
         for line in keepout:
             fields = line.split()
-            if len(fields) != 5 or fields[0] not in wires:
+            if len(fields) != 6 or (fields[0], fields[5]) not in wires:
                 fail(f"unread line in {path}: {line.strip()}")
-            left, bottom, right, top_edge = (um(float(value)) for value in fields[1:])
-            wires[fields[0]].insert(pya.Box(left, bottom, right, top_edge))
+            left, bottom, right, top_edge = (um(float(value)) for value in fields[1:5])
+            wires[(fields[0], fields[5])].insert(pya.Box(left, bottom, right, top_edge))
     if not any(region.count() for region in wires.values()):
         fail(f"{path} holds no wires")
     return wires
@@ -146,12 +156,17 @@ keepout_wires = read_keepout(arguments["keepout"]) if arguments.get("keepout") e
 
 
 def keepout_area(name):
+    area = pya.Region()
     if keepout_wires is None or name not in ROUTING:
-        return pya.Region()
+        return area
     index = ROUTING.index(name)
-    area = keepout_wires[name].sized(um(KEEPOUT_SAME))
-    for neighbour in ROUTING[max(index - 1, 0):index] + ROUTING[index + 1:index + 2]:
-        area += keepout_wires[neighbour].sized(um(KEEPOUT_ADJACENT))
+    for other in range(max(index - 2, 0), min(index + 3, len(ROUTING))):
+        for kind in ("clock", "signal"):
+            wires = keepout_wires[(ROUTING[other], kind)]
+            if other == index:
+                area += wires.sized(um(KEEPOUT_SAME))
+            elif abs(other - index) == 1 or kind == "clock":
+                area += wires.sized(um(KEEPOUT_ADJACENT))
     return area
 
 
@@ -190,7 +205,7 @@ if "layer" in arguments:
         fail(f"no fill for layer {name}, only for {', '.join(LAYERS)}")
     strip, strips = (int(value) for value in arguments.get("strip", "0/1").split("/"))
     number, _, sizes = LAYERS[name]
-    fill = fill_boxes(allowed_area(name, strip, strips), layout.layer(number, FILL), sizes)
+    fill = fill_boxes(allowed_area(name, strip, strips), layout.layer(number, FILL), sizes, keepout_area(name))
     # fill_region keeps the boxes on the database grid only, so the 5 nm grid is checked here.
     off_grid = [box for box in fill.each() if any(value % 5 for value in (box.bbox().left, box.bbox().bottom,
                                                                           box.bbox().right, box.bbox().top))]

@@ -3,7 +3,7 @@
 # wire would leave Metal2 to Metal4 under their minimum density. So the fill stays clear only
 # of the wires that cannot afford it: every clock net, and every net whose driver has less
 # than FILL_MARGIN ns of setup slack at the slow corner. Their wire boxes are written one a
-# line, as layer and corners in microns, for fill.py.
+# line, as layer, corners in microns and the kind of net, for fill.py.
 
 foreach lib $::env(FILL_LIBS) {
     read_liberty $lib
@@ -18,7 +18,7 @@ set margin $::env(FILL_MARGIN)
 # Nets kept clear
 set kept [dict create]
 foreach net [sta::find_all_clk_nets] {
-    dict set kept [$net getName] $net
+    dict set kept [$net getName] [list clock $net]
 }
 set clock_count [dict size $kept]
 foreach net [get_nets *] {
@@ -30,7 +30,7 @@ foreach net [get_nets *] {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set slack [get_property $pin slack_max]
         if {$slack ne "INF" && $slack < $margin} {
-            dict set kept $name $db_net
+            dict set kept $name [list signal $db_net]
         }
     }
 }
@@ -39,7 +39,8 @@ utl::info FLW 1110 "Fill keeps clear of $clock_count clock nets and [expr {[dict
 # Wire boxes of those nets
 set out [open $::env(FILL_KEEPOUT) w]
 set boxes 0
-dict for {name net} $kept {
+dict for {name entry} $kept {
+    lassign $entry kind net
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         continue
@@ -54,9 +55,9 @@ dict for {name net} $kept {
             if {[$shape isVia]} {
                 continue
             }
-            puts $out [format "%s %.3f %.3f %.3f %.3f" [[$shape getTechLayer] getName] \
+            puts $out [format "%s %.3f %.3f %.3f %.3f %s" [[$shape getTechLayer] getName] \
                 [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
-                [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]]]
+                [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]] $kind]
             incr boxes
         }
     }
