@@ -76,7 +76,7 @@ define stage_timing
 	done; done
 endef
 
-.PHONY: synth floorplan place check-floorplan cts grt route eco final fill-gds fill-timing supply-sources views signoff FORCE
+.PHONY: synth floorplan place check-floorplan cts grt route eco final fill-gds fill-timing supply-sources views signoff release FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -353,4 +353,21 @@ signoff: $(FLOW_STAMPS)/final.done
 	signoff run signoff/asrc.toml -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	openroad -python -no_init -no_splash -exit flow/macro_gaps.py $(FLOW_RESULTS)/6_final.odb || status=1; \
 	if [ -f $(OWN_CHECKS) ]; then bash $(OWN_CHECKS) || status=1; fi; \
+	exit $$status
+
+# Release run
+# Every stage from an empty build folder, sign-off with --release and the own checks, then the
+# hand-off views and their checks. Each step runs even when an earlier one failed, so that the
+# record has every verdict, and the stamps' times give the time of each stage.
+release:
+	@test ! -e $(FLOW_STAMPS)/synth.sum || { echo "FAIL: a release starts from an empty build folder"; exit 1; }
+	mkdir -p $(FLOW_STAMPS) && date +'start %F %T' | tee $(FLOW_STAMPS)/release.times
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	date +'signoff %F %T' >> $(FLOW_STAMPS)/release.times; \
+	$(MAKE) --no-print-directory views || status=1; \
+	date +'views %F %T' >> $(FLOW_STAMPS)/release.times; \
+	for stage in synth floorplan place cts grt route eco final; do \
+		test -e $(FLOW_STAMPS)/$$stage.done && date -r $(FLOW_STAMPS)/$$stage.done +"$$stage %F %T"; \
+	done | sort -k2 | tee -a $(FLOW_STAMPS)/release.times; \
 	exit $$status
