@@ -57,8 +57,8 @@ proc misses {} {
     global setup_margin
     set count 0
     foreach {kind min_max margin} [list setup max $setup_margin hold min 0] {
-        set slack [sta::worst_slack_cmd $min_max]
-        puts "eco worst $kind slack [sta::format_time $slack 3] ns"
+        set slack [sta::format_time [sta::worst_slack_cmd $min_max] 3]
+        puts "eco worst $kind slack $slack ns"
         if {$slack < $margin} { incr count }
     }
     foreach kind {slew capacitance} {
