@@ -58,15 +58,15 @@ can balance the pin against the chip's registers. A timer does not add these
 arcs to the clock's arrival, because the setup, hold and output arcs already
 count from the pin.
 
-On the layout of run closure 1 the block's tree gave:
+On the layout of run closure 2 the block's tree gave:
 
 ========================================= ================= =================
 figure                                    slow              fast
 ========================================= ================= =================
-insertion delay, model (no derate)        2.386 to 3.429 ns 1.038 to 1.389 ns
-insertion delay to the flops, derated     2.524 to 3.595 ns 1.113 to 1.500 ns
-insertion delay to the SRAMs, derated     2.647 to 2.739 ns 1.174 to 1.217 ns
-skew over all clock pins, derated         1.071 ns          0.387 ns
+insertion delay, model (no derate)        2.186 to 2.538 ns 0.960 to 1.108 ns
+insertion delay to the flops, derated     2.311 to 2.540 ns 1.033 to 1.132 ns
+insertion delay to the SRAMs, derated     2.434 to 2.521 ns 1.090 to 1.126 ns
+skew over all clock pins, derated         0.229 ns          0.099 ns
 ========================================= ================= =================
 
 The tree is a trunk from ``clk`` to one tap in each region of the
@@ -76,20 +76,18 @@ floorplan, with the stock tree below the taps. Per region, derated, in ns:
 region                      slow (min to max,  fast (min to max,
                             skew)              skew)
 =========================== ================== ==================
-lane 0 (west column)        2.524-2.703, 0.179 1.125-1.197, 0.072
-west gap column             2.643-2.788, 0.145 1.169-1.228, 0.059
-upper centre channel        2.702-2.780, 0.078 1.184-1.230, 0.045
-lower centre channel        2.634-3.595, 0.961 1.168-1.500, 0.333
-east gap column             2.681-2.790, 0.109 1.182-1.231, 0.048
-lane 1 (east column)        2.524-2.734, 0.210 1.113-1.206, 0.093
-SRAM clock pins             2.647-2.739, 0.093 1.174-1.217, 0.043
+lane 0 (west column)        2.311-2.503, 0.192 1.033-1.113, 0.079
+west gap column             2.406-2.521, 0.115 1.072-1.125, 0.053
+upper centre channel        2.374-2.536, 0.162 1.050-1.126, 0.075
+lower centre channel        2.427-2.540, 0.113 1.074-1.132, 0.058
+east gap column             2.459-2.527, 0.068 1.086-1.120, 0.034
+lane 1 (east column)        2.329-2.485, 0.157 1.037-1.109, 0.072
+SRAM clock pins             2.434-2.521, 0.087 1.090-1.126, 0.036
 =========================== ================== ==================
 
-The late end of the lower channel is 48 capture registers of the
-decimation table behind a clock gate that sits in the upper channel. Without
-them the block's registers lie within about 0.3 ns at the slow corner. The
-chip should balance against the mean of about 2.70 ns (slow) and 1.19 ns
-(fast).
+The means of the six regions lie within 0.052 ns of each other at the slow
+corner and 0.010 ns at the fast one. The chip should balance against the
+mean of about 2.48 ns (slow) and 1.10 ns (fast).
 
 The derated figures carry the block's 5% on-chip variation, as the flat
 timing sees them. The clock's slew at the pin changes these figures a
@@ -154,36 +152,67 @@ straps cross the block's TopMetal1 straps.
 
 The GDS carries floating density fill (datatype 22) on Activ, Metal1 to
 Metal5 and TopMetal1, at least 0.42 um inside the die edge (3 um on TopMetal1,
-1.5 um on Activ). The kit's density deck read the filled GDS of run
-closure 1 as follows:
+1.5 um on Activ). Sign-off does not run the kit's density deck on this
+block. That deck is written for a finished chip and also asks 25% of
+TopMetal2, which belongs to the chip, so its density option is off, as for
+any block. The own check ``density`` stands in for it on the layers that the
+block owns. It measures them as the deck does, over the die and in 800 um
+windows stepped by 400 um, against the kit's ranges, and finds TopMetal2
+empty. The chip meets TopMetal2 density with its own grid and fill. On the
+filled GDS of run closure 2 it read:
 
-========== ========= =============== ==================================
-layer      density   kit's limits    state
-========== ========= =============== ==================================
-Activ      35.35%    35% to 55%      cells, SRAMs and fill
-GatPoly    22.29%    at least 15%    cells and SRAMs, no fill
-Metal1     40.60%    35% to 60%      cells, SRAMs, rails and fill
-Metal2     37.11%    35% to 60%      SRAMs, routing and fill
-Metal3     35.81%    35% to 60%      SRAMs, routing and fill
-Metal4     37.25%    35% to 60%      SRAMs, routing and fill
-Metal5     39.70%    35% to 60%      grid, routing and fill
-TopMetal1  39.40%    25% to 70%      supply straps and fill
-TopMetal2  0%        25% to 70%      empty, the chip's layer
-========== ========= =============== ==================================
+========== ========= =============== ============== ==============
+layer      die       kit's die range lowest window  kit's window
+                                                    range
+========== ========= =============== ============== ==============
+Activ      35.56%    35% to 55%      34.58%         25% to 65%
+GatPoly    22.30%    at least 15%    18.36%         none
+Metal1     40.50%    35% to 60%      39.31%         25% to 75%
+Metal2     35.91%    35% to 60%      31.69%         25% to 75%
+Metal3     37.53%    35% to 60%      33.57%         25% to 75%
+Metal4     36.59%    35% to 60%      30.95%         25% to 75%
+Metal5     38.65%    35% to 60%      35.16%         25% to 75%
+TopMetal1  36.22%    25% to 70%      33.26%         none
+TopMetal2  0%        the chip's      0%             the chip's
+========== ========= =============== ============== ==============
 
-TopMetal2 is empty, so the kit's 25% minimum of TopMetal2 over the chip is
-met by the chip's own grid and fill. Activ and Metal3 are within 1% of their
-minimum, so any later change to the layout must keep the fill.
+Activ and Metal2 are within 1% of their minimum, so any later change to the
+layout must keep the fill.
+
+The fill is designed for timing. It keeps clear of every clock net and of
+every net with less than 0.6 ns of setup slack after the ECO (1.0 um on the
+wire's layer, 0.6 um on the layers above and below, and for clock wires also
+two layers away). The hand-off SPEF and timing models, like sign-off and the
+ECO, are extracted without the fill. The own check ``fill_timing`` adds the
+fill to a copy of the final database as ground wires, which bounds its load
+from above, and times both modes at both corners. On run closure 2 the worst
+slacks with and without the fill were:
+
+=============== ================= =================
+figure          without fill      with fill as
+                (sign-off)        ground
+=============== ================= =================
+setup, slow     +0.265 ns         +0.222 ns
+hold, fast      +0.093 ns         +0.094 ns
+=============== ================= =================
+
+The chip can take the block's slack as including its fill. Counting the fill
+as ground slows the capture clock as much as the data, so the hold figure
+with the fill is an estimate rather than a bound. With fill on the clock
+nets alone, which is the worst case for hold, the layout of run closure 1
+lost at most 22 ps of hold.
 
 The sign-off run measures power on the bench's workload with the extracted
-layout at the typical corner, and on the layout of run closure 1 it read
-59.9 mW (19.7 mW of it in the clock tree and 18.7 mW in the SRAMs). Its
+layout at the typical corner, and on the layout of run closure 2 it read
+59.3 mW (19.5 mW of it in the clock buffers and clock gates and 18.7 mW in
+the SRAMs). Its
 static IR drop was analysed with sources only at the assumed TopMetal2
 crossings, for chip straps of one VDD and one VSS every 200 um (VDD at
 y = 100, 300, 500 and 700 um, VSS at y = 200, 400 and 600 um of the block),
 which ``flow/supply_sources.py`` writes from the straps of the floorplan. A
 chip grid at least that dense keeps the block's own drop at or below the
-figure of the sign-off run, 0.063% on VDD and 0.069% on VSS, against a limit
+figure of the sign-off run of closure 2, 0.067% on VDD and 0.060% on VSS,
+against a limit
 of 3% per rail that the chip shares out between its levels.
 
 Hand-off views
@@ -285,17 +314,17 @@ for each mode and corner, and reports the paths that the chip's schedule
 depends on: each lane's accumulate loop, which carries no timing exception,
 and the read of every SRAM into its capture registers. A check fails if any
 figure is missing or if an exception covers one of these paths. On the
-layout of run closure 1, with sign-off's parasitics, they were:
+layout of run closure 2, with the views' parasitics, they were:
 
 ============================= ============================ ============================
 worst slack                   slow                         fast
 ============================= ============================ ============================
-lane 0 accumulate loop, setup 1.228 ns                     4.773 ns
-lane 1 accumulate loop, setup 1.297 ns                     4.784 ns
-lane 0 accumulate loop, hold  0.693 ns                     0.254 ns
-lane 1 accumulate loop, hold  0.697 ns                     0.256 ns
-SRAM read setup, worst macro  0.940 ns (u_lane0/u_dh_even) 4.819 ns (u_lane0/u_dh_even)
-SRAM read hold, worst macro   4.022 ns (u_coef/u_ram_dec)  1.475 ns (u_coef/u_ram_dec)
+lane 0 accumulate loop, setup 1.234 ns                     4.773 ns
+lane 1 accumulate loop, setup 1.132 ns                     4.698 ns
+lane 0 accumulate loop, hold  0.676 ns                     0.248 ns
+lane 1 accumulate loop, hold  0.704 ns                     0.258 ns
+SRAM read setup, worst macro  0.935 ns (u_lane1/u_dh_even) 4.815 ns (u_lane1/u_dh_even)
+SRAM read hold, worst macro   4.833 ns (u_lane0/u_dh_even) 1.745 ns (u_lane0/u_dh_even)
 ============================= ============================ ============================
 
 Each macro's own figures are in the flow's final reports.
@@ -309,36 +338,37 @@ and the SRAM Liberty of the kit, whose timing equals the platform's copy. The
 kit ships a newer standard-cell copy (revision 0.1.4, in
 ``libs.ref/sg13g2_stdcell/lib``). We time the loops, the SRAM reads and the
 worst setup path at the slow corner with both copies on the same layout and
-parasitics. On the layout of run closure 1 the newer copy was slower
+parasitics. On the layout of run closure 2 the newer copy was slower
 everywhere:
 
-================================== ======== ========= ==========
-setup slack, slow corner           0.1.3    0.1.4     difference
-================================== ======== ========= ==========
-lane 0 accumulate loop             1.225 ns 0.977 ns  -0.248 ns
-lane 1 accumulate loop             1.289 ns 1.083 ns  -0.206 ns
-worst SRAM read, u_lane0/u_dh_even 0.940 ns 0.909 ns  -0.031 ns
-worst setup path of 0.1.3          0.057 ns -0.093 ns -0.150 ns
-================================== ======== ========= ==========
+==================================== ======== ========= ==========
+setup slack, slow corner             0.1.3    0.1.4     difference
+==================================== ======== ========= ==========
+lane 0 accumulate loop               1.234 ns 0.989 ns  -0.245 ns
+lane 1 accumulate loop               1.132 ns 0.840 ns  -0.292 ns
+worst SRAM read, u_lane1/u_dh_even   0.935 ns 0.902 ns  -0.033 ns
+worst setup path of 0.1.3            0.260 ns -0.030 ns -0.290 ns
+==================================== ======== ========= ==========
 
-Every SRAM read lost 0.027 to 0.032 ns, for setup and hold alike. The worst
+Every SRAM read lost 0.029 to 0.033 ns, for setup and hold alike. The worst
 setup path is the same with both copies, from
-``u_out_port/sample_read_pointer_q[0]`` to ``u_out_port/out_data[4]``. So
-the block meets timing with the copy that the flow and sign-off use, but a
-chip that times it flat with the kit's newer copy will see a setup miss of
-0.093 ns there and about 0.2 ns less margin on the accumulate loops. The
+``u_lane1/decim_pair_line[2]`` to ``u_lane1/pair_sum_q[27]``. So the block
+meets timing with the copy that the flow and sign-off use, but a chip that
+times it flat with the kit's newer copy will see a setup miss of 0.030 ns
+there and about 0.25 to 0.3 ns less margin on the accumulate loops. The
 timing models are written from the platform's copy.
 
 Own checks
 ----------
 
 The sign-off command does not trace scan chains or report single loops, so
-``scripts/own_checks.sh`` runs seven short checks on the final database,
+``scripts/own_checks.sh`` runs eight short checks on the final database,
 netlist and GDS: a flush of every scan chain (with the exit sequence above),
 the four-state reset check, the slack of each lane's accumulate loop and of
 each SRAM read at both corners as above, the core and channel utilization
 with clock insertion delay and skew, the clock figures per region, the
-absence of TopMetal2 shapes, and the density of the layers the block owns.
+absence of TopMetal2 shapes, the density of the layers the block owns, and
+the timing with the fill counted as ground.
 
 The kit's density deck is a chip-level rule set and also asks for 25% of
 TopMetal2, which the block must leave empty. The density check therefore
@@ -357,13 +387,11 @@ then keeps only the windows inside the die. On a die lower than 800 um it
 therefore reports no window at all, even on the GDS before fill, where every
 Metal2 window is under 25%.
 
-On the filled GDS of run closure 1 the check matches the deck's die figures
-in the table above to within 0.01%. The lowest window is Metal4 at 31.25%
-(x from 400 to 1200 um) against the 25% minimum, and the check takes about
-100 s on four threads.
+On the filled GDS of run closure 1 the check matched the deck's die figures
+to within 0.01%. It takes about 100 s on four threads.
 
 The figures are read with the platform's Liberty copies, as the flow and
 the sign-off timing use them. The SDC sets no slew limit on clock paths, so
 there is no own check of clock-pin slew. Sign-off holds it to 150 ps at the
-typical corner, and the layout of run closure 1 has 69 ps at most at the
+typical corner, and the layout of run closure 2 has 67 ps at most at the
 slow corner (own clock report).

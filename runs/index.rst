@@ -59,6 +59,19 @@ closure 1       same                  route      --        --        --        -
 closure 1       same, ECO in three    eco        +0.057    0         +0.086    --       0 router   --                   56 min
                 rounds
 closure 1       same                  sign-off   +0.060    0         +0.085    0        1 (TM2.c)  671,783 (56.7%)      54 min
+closure 2       b06b00c RTL, 6b32eb3  place      +0.020    0         -0.516    --       --         --                   5 min
+                flow: decimation
+                table in the lower
+                channel, region
+                adoption, fill for
+                timing
+closure 2       same                  cts        +0.021    0         +0.050    --       --         --                   3 min
+closure 2       same                  grt        -0.068    -0.318    +0.078    0        --         --                   6 min
+closure 2       same                  route      --        --        --        --       0 router   --                   30 min
+closure 2       same, ECO in three    eco        +0.260    0         +0.091    --       0 router   --                   72 min
+                rounds
+closure 2       same, density deck    sign-off   +0.265    0         +0.093    0        0          670,493 (56.6%)      48 min
+                off
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -82,8 +95,12 @@ Records:
 - Closure on the designed floorplan: unit regions, the 4:1 die, the clock
   trunk, local resets, SRAM input buffers and fill, with the three stops on
   the way, the ECO rounds and the figures before and after.
+- Closure with the decimation table in one channel and fill designed for
+  timing: the table's region by connectivity, the hole that region adoption
+  left in the ratio region, the fill kept clear of critical and clock wires,
+  and the sign-off run that ended in SIGNOFF PASS.
 
-The final layout of run closure 1, with cells coloured by unit (grey for
+The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):
 
 .. image:: final_layout.png
