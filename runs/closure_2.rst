@@ -184,7 +184,10 @@ shift, fast   --                +5.665 / +0.086   +5.904 / +0.094   +5.870 / +0.
 ============= ================= ================= ================= =================
 
 Each cell gives setup / hold. The fill now costs the worst path 0.038 ns, not
-0.23 ns. The closure 1 columns were timed on its final database in scratch
+0.23 ns. The check fails as it should on the closure 1 layout with its old
+fill::
+
+    FAIL: with the fill counted as ground, setup -0.174 ns in func at slow The closure 1 columns were timed on its final database in scratch
 sessions, shift mode only with the fill.
 
 Density of the filled GDS by the own check (die, and lowest 800 um window):
