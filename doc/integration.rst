@@ -6,6 +6,10 @@ between the receiver bank (north) and the output port block (south), and
 both abut it. This note lists what the chip has to provide and what it gets.
 Behaviour at the ports is in the interface specification.
 
+Where a paragraph names no other run, its figures come from the release 1.0
+run (commit ``71bf3ca``, built from a clean checkout with ``make release``),
+whose layout and reports equal those of run closure 2.
+
 Outline and pins
 ----------------
 
@@ -58,7 +62,7 @@ can balance the pin against the chip's registers. A timer does not add these
 arcs to the clock's arrival, because the setup, hold and output arcs already
 count from the pin.
 
-On the layout of run closure 2 the block's tree gave:
+On the layout of release 1.0 the block's tree gave:
 
 ========================================= ================= =================
 figure                                    slow              fast
@@ -159,7 +163,7 @@ any block. The own check ``density`` stands in for it on the layers that the
 block owns. It measures them as the deck does, over the die and in 800 um
 windows stepped by 400 um, against the kit's ranges, and finds TopMetal2
 empty. The chip meets TopMetal2 density with its own grid and fill. On the
-filled GDS of run closure 2 it read:
+filled GDS of release 1.0 it read:
 
 ========== ========= =============== ============== ==============
 layer      die       kit's die range lowest window  kit's window
@@ -185,7 +189,7 @@ wire's layer, 0.6 um on the layers above and below, and for clock wires also
 two layers away). The hand-off SPEF and timing models, like sign-off and the
 ECO, are extracted without the fill. The own check ``fill_timing`` adds the
 fill to a copy of the final database as ground wires, which bounds its load
-from above, and times both modes at both corners. On run closure 2 the worst
+from above, and times both modes at both corners. On release 1.0 the worst
 slacks with and without the fill were:
 
 =============== ================= =================
@@ -203,7 +207,7 @@ nets alone, which is the worst case for hold, the layout of run closure 1
 lost at most 22 ps of hold.
 
 The sign-off run measures power on the bench's workload with the extracted
-layout at the typical corner, and on the layout of run closure 2 it read
+layout at the typical corner, and on the layout of release 1.0 it read
 59.3 mW (19.5 mW of it in the clock buffers and clock gates and 18.7 mW in
 the SRAMs). Its
 static IR drop was analysed with sources only at the assumed TopMetal2
@@ -211,7 +215,7 @@ crossings, for chip straps of one VDD and one VSS every 200 um (VDD at
 y = 100, 300, 500 and 700 um, VSS at y = 200, 400 and 600 um of the block),
 which ``flow/supply_sources.py`` writes from the straps of the floorplan. A
 chip grid at least that dense keeps the block's own drop at or below the
-figure of the sign-off run of closure 2, 0.067% on VDD and 0.060% on VSS,
+figure of the sign-off run of release 1.0, 0.067% on VDD and 0.060% on VSS,
 against a limit
 of 3% per rail that the chip shares out between its levels.
 
@@ -314,7 +318,7 @@ for each mode and corner, and reports the paths that the chip's schedule
 depends on: each lane's accumulate loop, which carries no timing exception,
 and the read of every SRAM into its capture registers. A check fails if any
 figure is missing or if an exception covers one of these paths. On the
-layout of run closure 2, with the views' parasitics, they were:
+layout of release 1.0, with the views' parasitics, they were:
 
 ============================= ============================ ============================
 worst slack                   slow                         fast
@@ -338,7 +342,7 @@ and the SRAM Liberty of the kit, whose timing equals the platform's copy. The
 kit ships a newer standard-cell copy (revision 0.1.4, in
 ``libs.ref/sg13g2_stdcell/lib``). We time the loops, the SRAM reads and the
 worst setup path at the slow corner with both copies on the same layout and
-parasitics. On the layout of run closure 2 the newer copy was slower
+parasitics. On the layout of release 1.0 the newer copy was slower
 everywhere:
 
 ==================================== ======== ========= ==========
@@ -393,5 +397,5 @@ to within 0.01%. It takes about 100 s on four threads.
 The figures are read with the platform's Liberty copies, as the flow and
 the sign-off timing use them. The SDC sets no slew limit on clock paths, so
 there is no own check of clock-pin slew. Sign-off holds it to 150 ps at the
-typical corner, and the layout of run closure 2 has 67 ps at most at the
+typical corner, and the layout of release 1.0 has 67 ps at most at the
 slow corner (own clock report).

@@ -187,8 +187,10 @@ Each cell gives setup / hold. The fill now costs the worst path 0.038 ns, not
 0.23 ns. The check fails as it should on the closure 1 layout with its old
 fill::
 
-    FAIL: with the fill counted as ground, setup -0.174 ns in func at slow The closure 1 columns were timed on its final database in scratch
-sessions, shift mode only with the fill.
+    FAIL: with the fill counted as ground, setup -0.174 ns in func at slow
+
+The closure 1 columns were timed on its final database in scratch sessions,
+shift mode only with the fill.
 
 Density of the filled GDS by the own check (die, and lowest 800 um window):
 

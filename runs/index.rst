@@ -72,6 +72,15 @@ closure 2       same, ECO in three    eco        +0.260    0         +0.091    -
                 rounds
 closure 2       same, density deck    sign-off   +0.265    0         +0.093    0        0          670,493 (56.6%)      48 min
                 off
+release 1.0     71bf3ca, clean        place      +0.020    0         -0.516    --       --         --                   5 min
+                checkout, make
+                release
+release 1.0     same                  cts        +0.021    0         +0.050    --       --         --                   4 min
+release 1.0     same                  grt        -0.068    -0.318    +0.078    0        --         --                   7 min
+release 1.0     same                  route      --        --        --        --       0 router   --                   27 min
+release 1.0     same, ECO in three    eco        +0.260    0         +0.091    --       0 router   --                   69 min
+                rounds
+release 1.0     same, --release       sign-off   +0.265    0         +0.093    0        0          670,493 (56.6%)      26 min
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -99,6 +108,8 @@ Records:
   timing: the table's region by connectivity, the hole that region adoption
   left in the ratio region, the fill kept clear of critical and clock wires,
   and the sign-off run that ended in SIGNOFF PASS.
+- Release 1.0: ``make release`` from a clean checkout, its verdict, the time
+  of each stage and the file-by-file comparison with run closure 2.
 
 The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):
