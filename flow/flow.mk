@@ -22,10 +22,13 @@ export ASRC_RTL
 
 FLOW_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-FLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The standard-cell Liberty is the platform's copy. The library ECO times its folder with the
+# kit's copy (CELL_LIBERTY).
+CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLOW_LIBERTY = $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib
 FLOW_LEFS = $(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(sram).lef)
 FLOW_SLOW_LIBS = $(FLOW_LIBERTY) $(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-FLOW_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FLOW_FAST_LIBS = $(CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 SYNTH_INPUTS = $(ASRC_RTL)
@@ -293,6 +296,8 @@ final: $(FLOW_STAMPS)/final.done
 VIEWS = $(FLOW_WORK)/views
 VIEW_RUN = VIEW_DIR=$(VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	openroad -no_init -no_splash -exit
+# LIBERTY_COPIES_FLAGS=--both-met makes a miss with either Liberty copy fail the views.
+LIBERTY_COPIES_FLAGS ?=
 VIEW_FILES = asrc.gds asrc.lef asrc.v asrc_slow.spef asrc_fast.spef asrc_func.sdc asrc_shift.sdc \
 	asrc_func_slow.lib asrc_func_fast.lib asrc_shift_slow.lib asrc_shift_fast.lib
 views: $(FLOW_STAMPS)/final.done
@@ -332,7 +337,7 @@ views: $(FLOW_STAMPS)/final.done
 	set -o pipefail; openroad -python -no_init -no_splash -exit scripts/layout_tables.py \
 		--odb $(FLOW_RESULTS)/6_final.odb --out doc/asrc_layout.rst | grep -E '^(PASS|FAIL)'
 	$(call stage_timing,$(FLOW_RESULTS)/6_final.odb,spef,6,tree)
-	set -o pipefail; python3 scripts/liberty_copies.py --odb $(FLOW_RESULTS)/6_final.odb \
+	set -o pipefail; python3 scripts/liberty_copies.py --odb $(FLOW_RESULTS)/6_final.odb $(LIBERTY_COPIES_FLAGS) \
 		--spef $(VIEWS)/asrc_slow.spef --out $(FLOW_REPORTS)/liberty_copies | tee $(FLOW_REPORTS)/6_liberty_copies.txt
 	status=0; for corner in slow fast; do \
 		OWN_ODB=$(FLOW_RESULTS)/6_final.odb OWN_CORNER=$$corner OWN_SPEF=$(VIEWS)/asrc_$$corner.spef \

@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
 # Own checks of asrc beside the signoff command, one line each
 #   scripts/own_checks.sh [--odb FILE] [--synth FILE] [--gds FILE] [--chains FILE]
+#                         [--liberty DIR] [--signoff DIR] [--out DIR]
+# --liberty names the folder of the standard-cell Liberty for the timing checks (default: the
+# platform's copy), and --signoff the sign-off run whose parasitics they read.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,10 +11,14 @@ odb=build/asrc/results/6_final.odb
 synth=build/asrc/results/1_2_yosys.v
 gds=build/asrc/results/6_final.gds
 chains=build/asrc/reports/3_scan_chains.txt
+liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib
+signoff=build/signoff/asrc
 out=build/own
+fill_timing=
 
 usage() {
-    echo "usage: scripts/own_checks.sh [--odb FILE] [--synth FILE] [--gds FILE] [--chains FILE]"
+    echo "usage: scripts/own_checks.sh [--odb FILE] [--synth FILE] [--gds FILE] [--chains FILE]" \
+        "[--liberty DIR] [--signoff DIR] [--out DIR]"
     exit 2
 }
 while [ $# -gt 0 ]; do
@@ -21,12 +28,17 @@ while [ $# -gt 0 ]; do
         --synth) synth=$2 ;;
         --gds) gds=$2 ;;
         --chains) chains=$2 ;;
+        --liberty) liberty=$2 ;;
+        --signoff) signoff=$2 ;;
+        --out) out=$2 fill_timing=$2/fill_timing ;;
         *) usage ;;
     esac
     shift 2
 done
+[ -d "$liberty" ] || { echo "FAIL: no Liberty folder $liberty"; exit 1; }
+export OWN_CELL_LIBERTY=$liberty OWN_SIGNOFF=$signoff
 mkdir -p "$out"
-echo "database $odb, synthesized netlist $synth, GDS $gds, logs in $out"
+echo "database $odb, synthesized netlist $synth, GDS $gds, cell Liberty $liberty, logs in $out"
 failed=0
 
 # Runs one check into its log and prints its verdict line
@@ -96,7 +108,8 @@ check tree corners scripts/tree_and_density.tcl
 check clock corners scripts/clock_columns.tcl
 check topmetal2 klayout -b -r scripts/top_metal2.py -rd gds="$gds"
 check density klayout -b -r scripts/check_density.py -rd gds="$gds" -rd threads=4
-check fill_timing make --no-print-directory fill-timing FILL_TIMING_ODB="$odb" FILL_TIMING_GDS="$gds"
+check fill_timing make --no-print-directory fill-timing FILL_TIMING_ODB="$odb" FILL_TIMING_GDS="$gds" \
+    CELL_LIBERTY="$liberty" ${fill_timing:+FILL_TIMING=$fill_timing}
 
 if [ $failed -eq 0 ]; then
     echo "own checks: all 8 passed"

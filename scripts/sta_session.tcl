@@ -71,13 +71,14 @@ if {$tree_built} {
 
 # Parasitics
 # A SPEF counts only when it is newer than the database, so that a stale extraction is never read.
+# OWN_SIGNOFF names the sign-off run whose extraction comes first.
 set spef [setting OWN_SPEF ""]
 if {$spef ne "" && ![file exists $spef]} {
     fail "missing SPEF $spef"
 }
 if {$spef eq ""} {
-    set candidates [glob -nocomplain build/signoff/asrc/parasitics/${corner}*.spef]
-    lappend candidates build/asrc/views/asrc_$corner.spef [file rootname $database].spef
+    set candidates [glob -nocomplain [setting OWN_SIGNOFF build/signoff/asrc]/parasitics/${corner}*.spef]
+    lappend candidates [file dirname [file dirname $database]]/views/asrc_$corner.spef [file rootname $database].spef
     foreach candidate $candidates {
         if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $database]} {
             set spef $candidate
