@@ -360,7 +360,30 @@ setup path is the same with both copies, from
 meets timing with the copy that the flow and sign-off use, but a chip that
 times it flat with the kit's newer copy will see a setup miss of 0.030 ns
 there and about 0.25 to 0.3 ns less margin on the accumulate loops. The
-timing models are written from the platform's copy.
+timing models of release 1.0 are written from the platform's copy.
+
+The library ECO (run record Library ECO) closes the same layout on the kit's
+copy. It upsizes three buffers, swaps the pins of three gates and splits one
+load with two buffers, with nine antenna diodes, and its own sign-off
+configuration (``signoff/asrc_lib.toml``) times every corner with the kit's
+copy. Its views (``make lib-eco-views``) are written with the kit's copy, and
+the Liberty-copies report, timed with the views' parasitics, meets both
+copies on its layout:
+
+================================== ======== ========
+worst slack, ECO layout            0.1.3    0.1.4
+================================== ======== ========
+functional setup, slow             0.380 ns 0.112 ns
+functional hold, fast              0.094 ns 0.068 ns
+shift setup, slow                  4.003 ns 3.966 ns
+shift hold, fast                   0.094 ns 0.068 ns
+lane 0 accumulate loop, slow       1.234 ns 0.989 ns
+lane 1 accumulate loop, slow       1.132 ns 0.840 ns
+worst SRAM read, u_lane1/u_dh_even 0.935 ns 0.902 ns
+================================== ======== ========
+
+So a chip can time the ECO layout with either copy. Hold at the slow corner
+is 0.314 and 0.280 ns, and setup at the fast corner over 2.5 ns in both.
 
 Own checks
 ----------

@@ -81,6 +81,17 @@ release 1.0     same                  route      --        --        --        -
 release 1.0     same, ECO in three    eco        +0.260    0         +0.091    --       0 router   --                   69 min
                 rounds
 release 1.0     same, --release       sign-off   +0.265    0         +0.093    0        0          670,493 (56.6%)      26 min
+library eco     release 1.0 layout,   sign-off   -0.025    -0.046    +0.068    0        0          670,493 (56.6%)      --
+                kit Liberty 0.1.4
+library eco     first ECO, touched    eco        +0.112    0         +0.065    --       0 router   --                   50 min
+                nets only routed
+library eco     same                  sign-off   --        --        --        --       --         --                   --
+                                      (stopped)
+library eco     clock nets routed     eco        +0.112    0         +0.068    --       0 router   670,562 (56.6%)      23 min
+                again whole
+library eco     same                  final      --        --        --        --       --         670,562 (56.6%)      8 min
+library eco     same                  sign-off   +0.113    0         +0.068    0        0          670,562 (56.6%)      50 min
+library eco     same, --record        sign-off   +0.113    0         +0.068    0        0          670,562 (56.6%)      62 min
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -110,6 +121,9 @@ Records:
   and the sign-off run that ended in SIGNOFF PASS.
 - Release 1.0: ``make release`` from a clean checkout, its verdict, the time
   of each stage and the file-by-file comparison with run closure 2.
+- Library ECO: the release 1.0 layout timed with the kit's Liberty 0.1.4,
+  the causes of its misses, the ECO's bounds, the open clock nets of the
+  first attempt, and the figures before and after with both Liberty copies.
 
 The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):

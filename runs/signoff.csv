@@ -16,3 +16,20 @@ asrc,setup_slack_ns,0.264916
 asrc,synth_cells,33279
 asrc,timed_endpoints,23470
 asrc,wire_length_um,2.14853e+06
+asrc_lib,bench_frame_cycles,618
+asrc_lib,bench_lost_samples,0
+asrc_lib,bench_mismatches,0
+asrc_lib,bench_workload_cycles,44864
+asrc_lib,cell_area_um2,670562
+asrc_lib,core_area_um2,2.42537e+06
+asrc_lib,die_area_um2,2.46741e+06
+asrc_lib,excepted_endpoints,16
+asrc_lib,exceptions,7
+asrc_lib,hold_slack_ns,0.068043
+asrc_lib,max_delays_ns,7.3
+asrc_lib,period_ns,7.3
+asrc_lib,power_mw,59.9106
+asrc_lib,setup_slack_ns,0.113451
+asrc_lib,synth_cells,33279
+asrc_lib,timed_endpoints,23470
+asrc_lib,wire_length_um,2.14881e+06
