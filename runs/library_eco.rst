@@ -271,6 +271,19 @@ because its delay grows fast with load, and the ECO's 0.10 ns margin was set
 from the release 1.0 figure. Floating fill loads a wire less than grounded
 fill, so the real loss lies below this bound, but the margin is thin.
 
+We tried the ECO once more with a 0.20 ns margin, as release 1.0's ECO
+uses, in a folder of its own. Eleven endpoints were under that target
+before the repair. ``repair_timing`` reached +0.122 ns on its estimate with
+the same three resizes and two buffers, and then stopped the session:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer8944/X' and net 'net8943' at grid (2444400, 306000): found route to 1 pins, expected 4
+
+``rebuffer8944`` is a buffer of the release 1.0 layout, whose net the
+incremental global route held with a route to only one of its four pins.
+That try was not pursued further, and the stage keeps its 0.10 ns margin.
+
 ECO size against its bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
