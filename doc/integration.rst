@@ -10,6 +10,59 @@ Where a paragraph names no other run, its figures come from the release 1.0
 run (commit ``71bf3ca``, built from a clean checkout with ``make release``),
 whose layout and reports equal those of run closure 2.
 
+Release 1.1 (commit ``af72a89``, built with ``make release-1.1``) is the same
+layout closed on the kit's standard-cell Liberty by the library ECO. Its
+outline, pins, supply straps, logic, clock tree, reset and test-mode
+sequences are those of release 1.0, so everything below holds for it
+except the timing figures, which the next section gives.
+
+Release 1.1
+-----------
+
+The ECO resized three buffers, swapped the pins of three gates and added
+two buffers and nine antenna diodes. Its views are written by
+``make lib-eco-views`` into ``build/asrc/lib_eco/views``, with the same
+files as below, and the netlist, SPEF and timing models are written with the
+kit's Liberty (revision 0.1.4, ``libs.ref/sg13g2_stdcell/lib``). The SRAM
+Liberty is the kit's, as in release 1.0. Figures from the release 1.1 run:
+
+========================================= =================== ===================
+figure                                    slow                fast
+========================================= =================== ===================
+insertion delay, model (no derate)        2.163 to 2.558 ns   0.946 to 1.122 ns
+insertion delay to the flops, derated     2.335 to 2.563 ns   1.049 to 1.147 ns
+insertion delay to the SRAMs, derated     2.459 to 2.544 ns   1.107 to 1.141 ns
+skew over all clock pins, derated         0.228 ns            0.099 ns
+spread of the region means                0.053 ns            0.011 ns
+lane 0 accumulate loop, setup / hold      0.989 / 0.664 ns    4.577 / 0.243 ns
+lane 1 accumulate loop, setup / hold      0.840 / 0.672 ns    4.507 / 0.241 ns
+SRAM read setup, worst macro              0.902 ns            4.796 ns
+                                          (u_lane1/u_dh_even) (u_lane1/u_dh_even)
+SRAM read hold, worst macro               4.801 ns            1.727 ns
+                                          (u_lane0/u_dh_even) (u_lane0/u_dh_even)
+========================================= =================== ===================
+
+The loops and reads are timed with the views' parasitics. The regions'
+means are about 2.50 ns (slow) and 1.12 ns (fast), 0.02 ns later than in
+release 1.0. Sign-off gives setup +0.113 ns at the slow corner and hold
++0.068 ns at the fast one, and the workload's power at the typical corner
+is 59.9 mW (59.3 mW in release 1.0). The IR drop is 0.068% on VDD and
+0.061% on VSS.
+
+The timing models of release 1.1 are optimistic for hold at the outputs.
+The kit's Liberty gives each input pin a range of capacitance, and flat
+timing takes the lower bound on hold paths, so the clock arrives earlier
+there than on setup paths (at ``u_out_port/out_data[0]``, 2.304 against
+2.370 ns at the slow corner). A model has one clock-to-output arc per
+output, and ``write_timing_model`` takes it from the setup side. Timed
+through the model, the outputs' hold slack is up to 0.049 ns larger than
+flat at the fast corner (0.081 ns at the slow one, at ``scan_out[3]``).
+Until the models carry the early clock, the chip should keep 0.05 ns of
+hold margin at the block's outputs at the fast corner, or time those paths
+flat with the netlist and SPEF. The release 1.0 models, written with the
+platform's copy, whose ranges are single values, agree with flat timing
+within 0.045 ns at every port.
+
 Outline and pins
 ----------------
 
@@ -363,8 +416,9 @@ there and about 0.25 to 0.3 ns less margin on the accumulate loops. The
 timing models of release 1.0 are written from the platform's copy.
 
 The library ECO (run record Library ECO) closes the same layout on the kit's
-copy. It upsizes three buffers, swaps the pins of three gates and splits one
-load with two buffers, with nine antenna diodes, and its own sign-off
+copy, and release 1.1 is its build. It upsizes three buffers, swaps the
+pins of three gates and splits one load with two buffers, with nine antenna
+diodes, and its own sign-off
 configuration (``signoff/asrc_lib.toml``) times every corner with the kit's
 copy. Its views (``make lib-eco-views``) are written with the kit's copy, and
 the Liberty-copies report, timed with the views' parasitics, meets both

@@ -92,6 +92,17 @@ library eco     clock nets routed     eco        +0.112    0         +0.068    -
 library eco     same                  final      --        --        --        --       --         670,562 (56.6%)      8 min
 library eco     same                  sign-off   +0.113    0         +0.068    0        0          670,562 (56.6%)      50 min
 library eco     same, --record        sign-off   +0.113    0         +0.068    0        0          670,562 (56.6%)      62 min
+release 1.1     af72a89, clean        place      +0.020    0         -0.516    --       --         --                   4 min
+                checkout, make
+                release-1.1
+release 1.1     same                  cts        +0.021    0         +0.050    --       --         --                   3 min
+release 1.1     same                  grt        -0.068    -0.318    +0.078    0        --         --                   6 min
+release 1.1     same                  route      --        --        --        --       0 router   --                   32 min
+release 1.1     same, release 1.0's   eco        +0.260    0         +0.091    --       0 router   --                   83 min
+                ECO in three rounds
+release 1.1     same, library ECO     eco        +0.112    0         +0.068    --       0 router   670,562 (56.6%)      18 min
+release 1.1     same                  final      --        --        --        --       --         670,562 (56.6%)      7 min
+release 1.1     same, --release       sign-off   +0.113    0         +0.068    0        0          670,562 (56.6%)      31 min
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -124,6 +135,9 @@ Records:
 - Library ECO: the release 1.0 layout timed with the kit's Liberty 0.1.4,
   the causes of its misses, the ECO's bounds, the open clock nets of the
   first attempt, and the figures before and after with both Liberty copies.
+- Release 1.1: ``make release-1.1`` from a clean checkout, its verdict, the
+  time of each stage, the comparison with the library ECO's development run,
+  and the timing models' hold at the outputs on the kit's Liberty.
 
 The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):
