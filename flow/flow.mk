@@ -299,7 +299,8 @@ VIEW_RUN = VIEW_DIR=$(VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb PLATFORM_DIR=$
 # LIBERTY_COPIES_FLAGS=--both-met makes a miss with either Liberty copy fail the views.
 LIBERTY_COPIES_FLAGS ?=
 VIEW_FILES = asrc.gds asrc.lef asrc.v asrc_slow.spef asrc_fast.spef asrc_func.sdc asrc_shift.sdc \
-	asrc_func_slow.lib asrc_func_fast.lib asrc_shift_slow.lib asrc_shift_fast.lib
+	asrc_func_slow.lib asrc_func_fast.lib asrc_shift_slow.lib asrc_shift_fast.lib \
+	asrc_func_slow_hold.lib asrc_func_fast_hold.lib asrc_shift_slow_hold.lib asrc_shift_fast_hold.lib
 views: $(FLOW_STAMPS)/final.done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/asrc.gds
@@ -315,8 +316,11 @@ views: $(FLOW_STAMPS)/final.done
 			flow/mode_views.tcl > $(VIEWS)/constraints_$$mode.log 2>&1 & pids="$$pids $$!"; \
 		for corner in slow fast; do \
 			libs="$(FLOW_SLOW_LIBS)"; test $$corner = slow || libs="$(FLOW_FAST_LIBS)"; \
-			VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$libs" $(VIEW_RUN) -threads 1 \
-				flow/mode_views.tcl > $(VIEWS)/model_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+			view="VIEW_MODE=$$mode VIEW_CORNER=$$corner"; \
+			{ env VIEW_STEP=slews $$view VIEW_LIBS="$$libs" $(VIEW_RUN) -threads 1 flow/mode_views.tcl \
+				&& env VIEW_STEP=model $$view VIEW_LIBS="$$libs" $(VIEW_RUN) -threads 1 flow/mode_views.tcl \
+				&& python3 flow/hold_model.py $(VIEWS)/asrc_$${mode}_$$corner.lib $(VIEWS)/model_$${mode}_$${corner}_outputs.txt \
+					$(VIEWS)/asrc_$${mode}_$${corner}_hold.lib; } > $(VIEWS)/model_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 		done; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	test $$status = 0 || { tail $(VIEWS)/constraints_*.log $(VIEWS)/model_*.log; exit 1; }
@@ -332,7 +336,8 @@ views: $(FLOW_STAMPS)/final.done
 		--out $(FLOW_REPORTS)/model_vs_flat --slow-libs "$(FLOW_SLOW_LIBS)" --fast-libs "$(FLOW_FAST_LIBS)" \
 		| tee $(FLOW_REPORTS)/6_model_vs_flat.txt
 	klayout -b -r scripts/check_gds.py -rd gds=$(VIEWS)/asrc.gds -rd lef=$(VIEWS)/asrc.lef -rd netlist=$(VIEWS)/asrc.v
-	bash scripts/view_faults.sh $(VIEWS) $(FLOW_RESULTS)/6_final.odb
+	FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS)" FLOW_FAST_LIBS="$(FLOW_FAST_LIBS)" bash scripts/view_faults.sh $(VIEWS) \
+		$(FLOW_RESULTS)/6_final.odb
 	set -o pipefail; klayout -b -r scripts/top_metal2.py -rd gds=$(VIEWS)/asrc.gds | grep -E '^(TopMetal2|PASS|FAIL)'
 	set -o pipefail; openroad -python -no_init -no_splash -exit scripts/layout_tables.py \
 		--odb $(FLOW_RESULTS)/6_final.odb --out doc/asrc_layout.rst | grep -E '^(PASS|FAIL)'

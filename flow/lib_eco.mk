@@ -18,7 +18,7 @@ LIB_ECO_FAST_LIBS = $(KIT_CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib $(fil
 LIB_ECO_FLOW = OWN_CELL_LIBERTY=$(KIT_CELL_LIBERTY) $(MAKE) --no-print-directory FLOW_WORK=$(LIB_ECO_WORK) \
 	CELL_LIBERTY=$(KIT_CELL_LIBERTY)
 
-.PHONY: lib-eco lib-eco-final lib-eco-views lib-eco-signoff release-1.1
+.PHONY: lib-eco lib-eco-final lib-eco-views lib-eco-signoff release-1.1 release-1.2
 
 # The flow's own make on the ECO's folder has stamps of the same names, and it reads none of
 # the rules below.
@@ -89,10 +89,12 @@ lib-eco-signoff: lib-eco-final
 		--liberty $(KIT_CELL_LIBERTY) --signoff $(LIB_ECO_SIGNOFF_OUT) --out build/own_lib || status=1; \
 	exit $$status
 
-# Release 1.1 run
+# Release 1.1 and 1.2 runs
 # Every stage of release 1.0 from an empty build folder, the ECO, its sign-off with --release
 # and the own checks, then the views. Each step runs even when an earlier one failed.
-release-1.1:
+# Release 1.2 is the layout of release 1.1 with hold models beside the setup models, and
+# input arcs written without the chip's driver, so both runs are the same.
+release-1.1 release-1.2:
 	@test ! -e $(FLOW_STAMPS)/synth.sum || { echo "FAIL: a release starts from an empty build folder"; exit 1; }
 	mkdir -p $(FLOW_STAMPS) && date +'start %F %T' | tee $(FLOW_STAMPS)/release.times
 	status=0; \

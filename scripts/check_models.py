@@ -1,5 +1,5 @@
 # The block's timing models against its abstract and the constraints of their mode
-# python3 scripts/check_models.py --lef FILE [--sdc-dir DIR] asrc_MODE_CORNER.lib...
+# python3 scripts/check_models.py --lef FILE [--sdc-dir DIR] asrc_MODE_CORNER[_hold].lib...
 
 import argparse
 import fnmatch
@@ -70,11 +70,13 @@ if not lef_pins:
 insertion = {}
 for model in arguments.models:
     stem = os.path.basename(model)[:-4]
-    match = re.fullmatch(rf"{arguments.cell}_(\w+)_(slow|fast)", stem)
+    match = re.fullmatch(rf"{arguments.cell}_(\w+?)_(slow|fast)(_hold)?", stem)
     if not match:
-        fail(f"{model} is not named {arguments.cell}_MODE_CORNER.lib")
-    mode, corner = match.groups()
+        fail(f"{model} is not named {arguments.cell}_MODE_CORNER.lib or {arguments.cell}_MODE_CORNER_hold.lib")
+    # Hold models are checked as a mode of their own
+    mode, corner = match.group(1), match.group(2)
     sdc_path = os.path.join(arguments.sdc_dir, f"{arguments.cell}_{mode}.sdc")
+    mode += match.group(3) or ""
     try:
         text = open(model).read()
         sdc = open(sdc_path).read()

@@ -19,8 +19,10 @@ if {$side eq "flat"} {
     set clock_tree_built 1
     read_sdc $views/model_${mode}_$corner.sdc
 } else {
-    # The block as the one instance of a wrapper with the same ports
-    read_liberty $views/asrc_${mode}_$corner.lib
+    # The block as the one instance of a wrapper with the same ports, the setup model for
+    # max paths and the hold model for min paths
+    read_liberty -max $views/asrc_${mode}_$corner.lib
+    read_liberty -min $views/asrc_${mode}_${corner}_hold.lib
     read_lef $::env(MODEL_TECH_LEF)
     read_lef $views/asrc.lef
     set in [open $views/asrc.lef]

@@ -41,6 +41,36 @@ sed 's/^library (asrc_func_slow)/library (asrc_func_fast)/' "$views/asrc_func_sl
 expect_fail model_corner python3 scripts/check_models.py --lef "$views/asrc.lef" \
     "$work/models/asrc_func_slow.lib" "$work/models/asrc_func_fast.lib"
 
+# Timing models whose clock-to-output arcs are 0.1 ns longer, the setup and the hold model alike
+mkdir -p "$work/late"
+for file in "$views"/*; do
+    case $(basename "$file") in
+        model_wrapper_*) ;;
+        *) ln -s "$(realpath "$file")" "$work/late/" ;;
+    esac
+done
+for model in "$views"/asrc_func_*.lib "$views"/asrc_shift_*.lib; do
+    rm "$work/late/$(basename "$model")"
+    awk '
+        /timing_type : rising_edge;/ { arc = 1 }
+        /^      \}$/ { arc = 0 }
+        arc && /cell_(rise|fall)\(/ { table = 1 }
+        arc && table && /values\("/ {
+            split($0, parts, "\"")
+            count = split(parts[2], values, ",")
+            line = ""
+            for (i = 1; i <= count; i++) {
+                line = line (i > 1 ? "," : "") sprintf("%.5f", values[i] + 0.1)
+            }
+            sub(/values\("[^"]*"/, "values(\"" line "\"")
+            table = 0
+        }
+        { print }
+    ' "$model" > "$work/late/$(basename "$model")"
+done
+expect_fail model_late_outputs python3 scripts/model_vs_flat.py --views "$work/late" --odb "$odb" \
+    --out "$work/late_check"
+
 # A die that is not the abstract's
 awk '$1 == "SIZE" && $3 == "BY" { $2 = $2 + 10 } { print }' "$views/asrc.lef" > "$work/wide.lef"
 expect_fail gds_outline klayout -b -r scripts/check_gds.py -rd gds="$views/asrc.gds" -rd lef="$work/wide.lef" \
