@@ -49,19 +49,37 @@ release 1.0. Sign-off gives setup +0.113 ns at the slow corner and hold
 is 59.9 mW (59.3 mW in release 1.0). The IR drop is 0.068% on VDD and
 0.061% on VSS.
 
-The timing models of release 1.1 are optimistic for hold at the outputs.
-The kit's Liberty gives each input pin a range of capacitance, and flat
-timing takes the lower bound on hold paths, so the clock arrives earlier
-there than on setup paths (at ``u_out_port/out_data[0]``, 2.304 against
-2.370 ns at the slow corner). A model has one clock-to-output arc per
-output, and ``write_timing_model`` takes it from the setup side. Timed
-through the model, the outputs' hold slack is up to 0.049 ns larger than
-flat at the fast corner (0.081 ns at the slow one, at ``scan_out[3]``).
-Until the models carry the early clock, the chip should keep 0.05 ns of
-hold margin at the block's outputs at the fast corner, or time those paths
-flat with the netlist and SPEF. The release 1.0 models, written with the
-platform's copy, whose ranges are single values, agree with flat timing
-within 0.045 ns at every port.
+The timing models of release 1.1, as released, are optimistic for hold by
+up to 0.081 ns at the outputs and 0.046 ns at the inputs (run record Port
+models). Release 1.2 replaces them.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout of release 1.1 with new timing models. Its views
+are written by ``make lib-eco-views`` as before, and every other file and
+figure of release 1.1 holds for it. Each mode and corner now has two
+models, and the chip reads them as follows:
+
+======================= ======================= ========================
+check at the chip       functional mode         scan shift
+======================= ======================= ========================
+setup, slow corner      asrc_func_slow.lib      asrc_shift_slow.lib
+hold, slow corner       asrc_func_slow_hold.lib asrc_shift_slow_hold.lib
+setup, fast corner      asrc_func_fast.lib      asrc_shift_fast.lib
+hold, fast corner       asrc_func_fast_hold.lib asrc_shift_fast_hold.lib
+======================= ======================= ========================
+
+In OpenSTA that is ``read_liberty -max asrc_func_slow.lib`` and
+``read_liberty -min asrc_func_slow_hold.lib`` in the slow corner's session,
+and the same at the fast corner. A timer that takes one library per
+session reads the setup model for setup and the hold model for hold. The
+two files of a pair differ only in their clock-to-output tables, so either
+gives the same input arcs.
+
+The figures of this section come from the development run of the release
+1.2 views (run record Port models), on release 1.1's final database. The
+release 1.2 run from a clean checkout has not been made yet.
 
 Outline and pins
 ----------------
@@ -290,6 +308,7 @@ asrc_func_slow.lib  timing model, functional mode, slow corner
 asrc_func_fast.lib  timing model, functional mode, fast corner
 asrc_shift_slow.lib timing model, scan shift, slow corner
 asrc_shift_fast.lib timing model, scan shift, fast corner
+asrc_*_hold.lib     hold models of the same modes and corners (release 1.2)
 asrc_slow.spef      extracted parasitics, slow corner (rules scaled by 1.12)
 asrc_fast.spef      extracted parasitics, fast corner (rules scaled by 0.88)
 asrc_func.sdc       functional constraints as timed on the layout
@@ -323,12 +342,27 @@ arcs count from the edge at the ``clk`` pin and hold the following:
   own setup or hold time. For example, ``in_valid`` must be held about
   1.3 ns after the edge at the pin at the slow corner, because the edge
   reaches the capturing register about 2.1 ns later.
+- The input arcs start at the pin. The chip's driver is not in them, since
+  the chip times it into the pin's capacitance itself. They are single
+  values, written at the slew that an ``sg13g2_buf_4`` gives at each pin on
+  the layout (0.03 to 0.17 ns at the slow corner, the most on the long nets
+  of ``fs_in`` and ``test_mode``), so a much slower edge at
+  a pin changes the block's first gate delay by a little that the model does
+  not follow. The release 1.0 and 1.1 models, as released, also hold the
+  buffer's delay into the pin, up to 0.05 ns (``rst_n``), which the chip
+  counted once more.
 - The clock-to-output arcs include the tree to the launching register, its
   clock-to-output time and the output buffer. They are tables over the total
   capacitance on the output net, and the block's own wire to the pin is
   given as the output pin's capacitance. OpenSTA counts it into the net, and
   a timer that does not must add it (about 20 fF, or 0.1 ns on
   ``out_valid`` at the slow corner).
+- The setup model's clock-to-output arcs take the late clock and the hold
+  model's the early one. The kit's 0.1.4 Liberty gives input pins a range of
+  capacitance, and hold paths take its lower bound, so on release 1.2 the
+  hold model's arcs are 0.050 to 0.083 ns shorter at the slow corner and
+  0.030 to 0.049 ns at the fast one. With the platform's 0.1.3 Liberty
+  (release 1.0) the two differ by under 1 ps.
 - The arcs carry neither the clock uncertainty nor the 5% on-chip derate of
   the block's constraints. The chip applies its own to the model as to any
   other cell.
@@ -338,20 +372,29 @@ arcs count from the edge at the ``clk`` pin and hold the following:
 - The functional models have no arcs on ``test_mode`` and ``scan_en``,
   which that mode holds at zero, and the shift models none on ``test_mode``.
   ``fs_in`` and ``fs_out`` have a setup arc from their one-period bound and
-  no hold arc, since they are asynchronous.
+  no hold arc, since they are asynchronous. The arc counts the clock tree
+  (-1.65 ns at the slow corner), so it allows more than the block's own
+  bound and should not be timed as a synchronous input. The chip cuts both
+  pins as asynchronous and keeps its wire to each within one clock period,
+  as the block does from the pin to its synchronizer.
 - VDD and VSS are supply pins at the corner's voltage, and the area is the
   die's.
 
 We also time every port through each model, in a wrapper that holds the
 block as its one instance, and flat on the layout, both with zero port
-delays and without derate or uncertainty. On the layout of the last
-sign-off run they agreed within 1 ps, except at ``in_data[14]``, ``[15]``
-and ``[19]``, whose pins have 30 to 90 fF of wire inside the block. The
-model takes that as a lumped load on the chip's driver, so it is up to
-0.11 ns pessimistic for setup and 0.10 ns optimistic for hold there at the
-slow corner. ``fs_in`` and ``fs_out`` differ by design, since the flat
-timing bounds them by a maximum delay and the model by a setup arc, and the
-chip treats them as asynchronous inputs anyway.
+delays and without derate or uncertainty. The check fails if a model gives
+any synchronous port, in either mode, at either corner, more setup or hold
+slack than flat timing by over 0.010 ns, or if a port has a check on one
+side only. ``fs_in`` and ``fs_out`` are outside that bound, for the reason
+above. On release 1.2's views no port is optimistic by more than 0.007 ns
+(``rst_n``, hold, slow corner) and none is pessimistic by more than
+0.005 ns (``rst_n``, setup, slow corner). What is left is the wire. A model
+gives each input one lumped capacitance, which the chip's driver sees whole,
+while flat timing lets the wire's resistance shield part of it. That
+matters only on the two longest nets, ``rst_n`` (338 um to its first cell)
+and ``in_valid`` (162 um, 0.004 ns), and every other port agrees within
+0.002 ns. On release 1.0's layout, rebuilt with the same writer, the worst
+is 0.005 ns on ``rst_n``.
 
 The checks read the views back and compare them with the final database.
 The abstract is loaded as a macro on the kit's technology LEF in a fresh

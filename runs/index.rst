@@ -103,6 +103,10 @@ release 1.1     same, release 1.0's   eco        +0.260    0         +0.091    -
 release 1.1     same, library ECO     eco        +0.112    0         +0.068    --       0 router   670,562 (56.6%)      18 min
 release 1.1     same                  final      --        --        --        --       --         670,562 (56.6%)      7 min
 release 1.1     same, --release       sign-off   +0.113    0         +0.068    0        0          670,562 (56.6%)      31 min
+port models     a7b11a5 views on      views      +0.112    0         +0.068    --       --         670,562 (56.6%)      7 min
+                release 1.1's layout
+port models     a7b11a5 views on      views      +0.260    0         +0.094    --       --         670,493 (56.6%)      7 min
+                release 1.0's layout
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -138,6 +142,10 @@ Records:
 - Release 1.1: ``make release-1.1`` from a clean checkout, its verdict, the
   time of each stage, the comparison with the library ECO's development run,
   and the timing models' hold at the outputs on the kit's Liberty.
+- Port models: the views' model check bounded at 0.010 ns, release 1.1's
+  models against it, the two causes (the early clock at the outputs and the
+  inputs' driver counted twice), the hold models and driverless input arcs
+  that fix them, and the port wires that needed no change.
 
 The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):
