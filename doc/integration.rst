@@ -58,7 +58,10 @@ Release 1.2
 
 Release 1.2 is the layout of release 1.1 with new timing models. Its views
 are written by ``make lib-eco-views`` as before, and every other file and
-figure of release 1.1 holds for it. Each mode and corner now has two
+figure of release 1.1 holds for it. The models of releases 1.0 and 1.1 as
+released were written by commits ``71bf3ca`` and ``af72a89``. Built from
+main, both releases get the models of this section, with the same
+databases. Each mode and corner now has two
 models, and the chip reads them as follows:
 
 ======================= ======================= ========================
@@ -77,9 +80,10 @@ session reads the setup model for setup and the hold model for hold. The
 two files of a pair differ only in their clock-to-output tables, so either
 gives the same input arcs.
 
-The figures of this section come from the development run of the release
-1.2 views (run record Port models), on release 1.1's final database. The
-release 1.2 run from a clean checkout has not been made yet.
+Release 1.2 is commit ``4a4c475``, built with ``make release-1.2`` from a
+clean checkout (run record Release 1.2). Its layout, sign-off and own-check
+figures equal release 1.1's, and its models are those of the run record
+Port models. The model figures below come from the release 1.2 run.
 
 Outline and pins
 ----------------

@@ -107,6 +107,18 @@ port models     a7b11a5 views on      views      +0.112    0         +0.068    -
                 release 1.1's layout
 port models     a7b11a5 views on      views      +0.260    0         +0.094    --       --         670,493 (56.6%)      7 min
                 release 1.0's layout
+release 1.2     4a4c475, clean        place      +0.020    0         -0.516    --       --         --                   4 min
+                checkout, make
+                release-1.2
+release 1.2     same                  cts        +0.021    0         +0.050    --       --         --                   3 min
+release 1.2     same                  grt        -0.068    -0.318    +0.078    0        --         --                   6 min
+release 1.2     same                  route      --        --        --        --       0 router   --                   22 min
+release 1.2     same, release 1.0's   eco        +0.260    0         +0.091    --       0 router   --                   69 min
+                ECO in three rounds
+release 1.2     same, library ECO     eco        +0.112    0         +0.068    --       0 router   670,562 (56.6%)      20 min
+release 1.2     same                  final      --        --        --        --       --         670,562 (56.6%)      9 min
+release 1.2     same, --release       sign-off   +0.113    0         +0.068    0        0          670,562 (56.6%)      35 min
+release 1.2     same                  views      +0.112    0         +0.068    --       --         670,562 (56.6%)      8 min
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -146,6 +158,8 @@ Records:
   models against it, the two causes (the early clock at the outputs and the
   inputs' driver counted twice), the hold models and driverless input arcs
   that fix them, and the port wires that needed no change.
+- Release 1.2: ``make release-1.2`` from a clean checkout, its verdict, the
+  time of each stage and the comparison with the release 1.1 run.
 
 The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):

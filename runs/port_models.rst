@@ -60,7 +60,9 @@ capacitance, and flat timing takes the lower bound on hold paths. The clock
 therefore reaches the output registers earlier on hold paths, 2.304 against
 2.370 ns at ``u_out_port/out_data[0]`` at the slow corner. A model has one
 clock-to-output arc per output, and ``write_timing_model`` takes it from the
-late arrival. On the platform's 0.1.3 Liberty, whose ranges are single
+late arrival, as its OpenSTA source shows (it has no option for the early
+side, and the installed command takes only a scene, a library name and a
+cell name). On the platform's 0.1.3 Liberty, whose ranges are single
 values, the two arrivals are equal, which is why release 1.0's models
 agreed at the outputs.
 
@@ -231,6 +233,6 @@ Unchecked
   that side's slope.
 - The models were read back with OpenSTA's ``read_liberty -min`` and
   ``-max`` only. No other timer was tried.
-- The release 1.2 run from a clean checkout has not been made. Sign-off,
-  the own checks and the fill timing are those of release 1.1, since the
-  layout is the same.
+- This run made views only. The release 1.2 run from a clean checkout of
+  commit ``4a4c475`` then built the layout again, signed it off and wrote the
+  same models byte for byte (run record Release 1.2).
