@@ -48,6 +48,7 @@ proofs:
 
 include flow/flow.mk
 include flow/lib_eco.mk
+include flow/spare_eco.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/early

@@ -1,8 +1,9 @@
-"""Pictures of the placed asrc: cells coloured by unit, and cell density.
+"""Pictures of the placed asrc: cells coloured by unit, spare-cell islands framed, and cell density.
 
 Run inside OpenROAD: openroad -python -exit flow/layout_picture.py DATABASE OUT_PREFIX
 """
 
+import re
 import struct
 import sys
 import zlib
@@ -28,6 +29,8 @@ OTHER = (150, 150, 150)
 MACRO = (60, 60, 60)
 PIN_EDGE = (230, 30, 30)
 SOFT = (255, 220, 220)
+SPARE = (0, 0, 0)
+SPARE_ISLAND = re.compile(r"^(spare_.+_[0-9]{2})_")
 
 
 def write_png(path, image):
@@ -71,6 +74,7 @@ def main():
     bins_x = int(core.dx() / unit / DENSITY_BIN) + 1
     bins_y = int(core.dy() / unit / DENSITY_BIN) + 1
     density = numpy.zeros((bins_y, bins_x))
+    islands = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         box = inst.getBBox()
@@ -87,10 +91,25 @@ def main():
             continue
         name = inst.getName()
         colour = next((colour for prefix_name, colour in UNIT_COLOURS.items() if name.startswith((prefix_name + ".", prefix_name + "/"))), OTHER)
+        island = SPARE_ISLAND.match(name)
+        if island:
+            colour = SPARE
+            islands.setdefault(island.group(1), []).append(box)
         paint(box, colour)
         column = min(bins_x - 1, max(0, int((box.xMin() - core.xMin()) / unit / DENSITY_BIN)))
         row = min(bins_y - 1, max(0, int((box.yMin() - core.yMin()) / unit / DENSITY_BIN)))
         density[row, column] += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / unit / unit
+
+    # A frame 8 um outside each island's cells
+    margin = int(8 * unit)
+    for boxes in islands.values():
+        frame = odb.Rect(min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                         max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)
+        for side in (odb.Rect(frame.xMin(), frame.yMin(), frame.xMax(), frame.yMin() + margin // 2),
+                     odb.Rect(frame.xMin(), frame.yMax() - margin // 2, frame.xMax(), frame.yMax()),
+                     odb.Rect(frame.xMin(), frame.yMin(), frame.xMin() + margin // 2, frame.yMax()),
+                     odb.Rect(frame.xMax() - margin // 2, frame.yMin(), frame.xMax(), frame.yMax())):
+            paint(side, SPARE)
 
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):

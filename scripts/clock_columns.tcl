@@ -17,11 +17,8 @@ if {![llength $regions]} {
 # The arrivals are late rising ones with the derates of the SDC, as the timing reports use them.
 set groups [dict create]
 set slews {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        fail "no clock arrival at [get_full_name $pin]"
-    }
+foreach entry [clocked_pins] {
+    lassign $entry pin arrival
     lappend slews [get_property $pin slew_max]
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} {

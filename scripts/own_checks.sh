@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Own checks of asrc beside the signoff command, one line each
 #   scripts/own_checks.sh [--odb FILE] [--synth FILE] [--gds FILE] [--chains FILE]
-#                         [--liberty DIR] [--signoff DIR] [--out DIR]
+#                         [--liberty DIR] [--signoff DIR] [--spares FILE] [--out DIR]
 # --liberty names the folder of the standard-cell Liberty for the timing checks (default: the
-# platform's copy), and --signoff the sign-off run whose parasitics they read.
+# platform's copy), and --signoff the sign-off run whose parasitics they read. --spares names
+# the island plan of a layout with spare cells, and adds the spare check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,10 +16,11 @@ liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib
 signoff=build/signoff/asrc
 out=build/own
 fill_timing=
+spares=
 
 usage() {
     echo "usage: scripts/own_checks.sh [--odb FILE] [--synth FILE] [--gds FILE] [--chains FILE]" \
-        "[--liberty DIR] [--signoff DIR] [--out DIR]"
+        "[--liberty DIR] [--signoff DIR] [--spares FILE] [--out DIR]"
     exit 2
 }
 while [ $# -gt 0 ]; do
@@ -30,6 +32,7 @@ while [ $# -gt 0 ]; do
         --chains) chains=$2 ;;
         --liberty) liberty=$2 ;;
         --signoff) signoff=$2 ;;
+        --spares) spares=$2 ;;
         --out) out=$2 fill_timing=$2/fill_timing ;;
         *) usage ;;
     esac
@@ -37,6 +40,12 @@ while [ $# -gt 0 ]; do
 done
 [ -d "$liberty" ] || { echo "FAIL: no Liberty folder $liberty"; exit 1; }
 export OWN_CELL_LIBERTY=$liberty OWN_SIGNOFF=$signoff
+spare_prefix=
+if [ -n "$spares" ]; then
+    spare_prefix=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["prefix"])' "$spares") || {
+        echo "FAIL: no spare prefix in $spares"; exit 1; }
+fi
+export OWN_SPARE_PREFIX=$spare_prefix
 mkdir -p "$out"
 echo "database $odb, synthesized netlist $synth, GDS $gds, cell Liberty $liberty, logs in $out"
 failed=0
@@ -101,7 +110,7 @@ reset_x() {
     return $status
 }
 
-check scan python3 scripts/scan_shift.py "$odb" --chains "$chains" --out "$out/scan"
+check scan python3 scripts/scan_shift.py "$odb" --chains "$chains" --out "$out/scan" --spare-prefix "$spare_prefix"
 check reset_x reset_x
 check loop_slack corners scripts/loop_slack.tcl
 check tree corners scripts/tree_and_density.tcl
@@ -110,10 +119,15 @@ check topmetal2 klayout -b -r scripts/top_metal2.py -rd gds="$gds"
 check density klayout -b -r scripts/check_density.py -rd gds="$gds" -rd threads=4
 check fill_timing make --no-print-directory fill-timing FILL_TIMING_ODB="$odb" FILL_TIMING_GDS="$gds" \
     CELL_LIBERTY="$liberty" ${fill_timing:+FILL_TIMING=$fill_timing}
+checks=8
+if [ -n "$spares" ]; then
+    check spares openroad -python -no_init -no_splash -exit scripts/check_spares.py --odb "$odb" --plan "$spares"
+    checks=9
+fi
 
 if [ $failed -eq 0 ]; then
-    echo "own checks: all 8 passed"
+    echo "own checks: all $checks passed"
 else
-    echo "own checks: $failed of 8 failed"
+    echo "own checks: $failed of $checks failed"
 fi
 [ $failed -eq 0 ]

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--chains", default="build/asrc/reports/3_scan_chains.txt", help="the flow's chain report")
     parser.add_argument("--out", default="build/own/scan", help="work folder")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--spare-prefix", default="", help="spare registers, which are on no chain")
     args = parser.parse_args()
 
     out = (ROOT / args.out).resolve()
@@ -85,7 +86,11 @@ def main():
             fail(f"openroad wrote no netlist, see {out / 'write_netlist.log'}")
         print(f"netlist {netlist} from {database}")
 
-    scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist.read_text(), re.MULTILINE))
+    flops = re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)", netlist.read_text(), re.MULTILINE)
+    spares = [name for name in flops if args.spare_prefix and name.startswith(args.spare_prefix)]
+    scan_flops = len(flops) - len(spares)
+    if spares:
+        print(f"{len(spares)} spare registers left out, on no chain by design")
     print(f"{scan_flops} scan flops in the netlist, {sum(lengths.values())} on the reported chains")
     if scan_flops != sum(lengths.values()):
         fail("the chain report does not account for every scan flop of the netlist")

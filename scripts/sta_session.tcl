@@ -111,3 +111,28 @@ if {$tree_built} {
 }
 puts "corner $corner, [file tail $database], [file tail $sdc], parasitics $parasitics, clocks $clocks"
 puts "standard cells from [lindex $views 0]"
+
+# Clock pins of the registers and macros, and the late rising arrival at each
+# Spare registers (names starting with OWN_SPARE_PREFIX) have their clock tied off, so they
+# are left out and counted. Any other pin without a finite arrival fails the check.
+proc clocked_pins {} {
+    set prefix [setting OWN_SPARE_PREFIX ""]
+    set pins {}
+    set spares 0
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set name [get_full_name $pin]
+        if {$prefix ne "" && [string first $prefix $name] == 0} {
+            incr spares
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            fail "no clock arrival at $name"
+        }
+        lappend pins [list $pin $arrival]
+    }
+    if {$spares} {
+        puts "$spares spare registers left out, their clock pins tied off"
+    }
+    return $pins
+}

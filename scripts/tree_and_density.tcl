@@ -88,11 +88,8 @@ if {!$tree_built} {
     fail "no clock tree: the clk port drives $root_sinks sinks, [expr {$root_sinks - $root_buffers}] of them not buffers"
 }
 set groups {flops {} macros {}}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        fail "no clock arrival at [get_full_name $pin]"
-    }
+foreach entry [clocked_pins] {
+    lassign $entry pin arrival
     set group [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "macros" : "flops"}]
     dict lappend groups $group $arrival
 }
