@@ -85,6 +85,96 @@ clean checkout (run record Release 1.2). Its layout, sign-off and own-check
 figures equal release 1.1's, and its models are those of the run record
 Port models. The model figures below come from the release 1.2 run.
 
+Release 1.3
+-----------
+
+Release 1.3 is the layout of release 1.2 with 34 islands of spare cells,
+added by an ECO that moved, resized and removed no cell (plan, section Spare
+cells). Outline, pins, supply straps, logic, clock tree, reset and test-mode
+sequences are those of release 1.2. Its views are written by
+``make spare-eco-views`` into ``build/asrc/spare_eco/views``, with the same
+files and the same pair of models per mode and corner as release 1.2. The
+netlist and the SPEF hold the spares and their tie cells, whose outputs are
+open, so the models have no arc to or from them.
+
+Release 1.3 has not been released yet. Its figures so far come from the
+development run of run record Spare cells, which signed off with
+``signoff/asrc_spare.toml``. Against release 1.2, setup at the slow corner
+is +0.111 ns (from +0.113), hold at the fast corner +0.068 ns, and with the
+fill counted as ground setup is +0.024 ns (from +0.028). Lane 1's
+accumulate loop lost 0.019 ns (+0.831 ns at slow), because one island sits
+beside it. Insertion delay, skew and the SRAM reads are within 0.002 ns
+of release 1.1's, power is 59.9 mW and the IR drop 0.067% on VDD. The
+standard-cell area is 682,715 um2, 57.1%
+of the core with the macros.
+
+Spare cells
+~~~~~~~~~~~
+
+Each island holds the same 23 cells, and every name starts with
+``spare_``:
+
+=============== ======================== ===== ==============================
+kind            cell                     count instance names
+=============== ======================== ===== ==============================
+register        ``sg13g2_sdfrbpq_1``     2     ``<island>_register_0``, ``_1``
+nand2           ``sg13g2_nand2_1``       2     ``<island>_nand2_0``, ``_1``
+nor2            ``sg13g2_nor2_1``        2     ``<island>_nor2_0``, ``_1``
+and2            ``sg13g2_and2_1``        1     ``<island>_and2_0``
+or2             ``sg13g2_or2_1``         1     ``<island>_or2_0``
+inv             ``sg13g2_inv_1``         2     ``<island>_inv_0``, ``_1``
+mux2            ``sg13g2_mux2_1``        1     ``<island>_mux2_0``
+xor2            ``sg13g2_xor2_1``        1     ``<island>_xor2_0``
+aoi21           ``sg13g2_a21oi_1``       1     ``<island>_aoi21_0``
+oai21           ``sg13g2_o21ai_1``       1     ``<island>_oai21_0``
+clock buffer    ``sg13g2_buf_16``        1     ``<island>_clock_buffer_0``
+delay           ``sg13g2_dlygate4sd3_1`` 2     ``<island>_delay_0``, ``_1``
+tie low         ``sg13g2_tielo``         5     ``<island>_tielo_0`` to ``_4``
+tie high        ``sg13g2_tiehi``         1     ``<island>_tiehi_0``
+=============== ======================== ===== ==============================
+
+An island is named ``spare_<region>_<column><row>``, with columns counted
+from the west and rows from the south of its unit region. Its tie nets are
+``<island>_lo0`` to ``_lo4`` and ``<island>_hi0``. Every spare input is on
+one of them: a register's ``RESET_B`` on the high net, and its ``CLK``,
+``D``, ``SCD`` and ``SCE`` and every other input on a low one. No tie cell
+drives more than eight pins. Outputs are open. The spares and their tie nets
+are marked do-not-touch in the database.
+
+The islands of the final layout, with the nearest clock-tree nets that can
+take one more load, are listed below. The spare check writes the table from
+the final database.
+
+.. include:: spare_islands.rst
+
+A spare register is clocked in one of two ways. Its ``CLK`` joins the
+nearest free leaf net of the table, a net that drives register clock pins,
+has no clock gate above it and drives fewer than eight loads. The register
+then sits at the depth of its neighbours. Or the island's clock buffer
+joins the nearest free net above a leaf buffer, which has the same depth as
+the leaf buffer's own input, and drives the spare registers as a new leaf.
+The second way serves where no free leaf net is near, as in the two eastern
+islands of the lower channel, where every free-running leaf net is full.
+A new path that misses hold gets the island's delay cells in front of its
+capture pin.
+
+A metal-only change on this layout goes as follows:
+
+1. Map the change onto spares of the nearest island, by instance name, and
+   name the nets that they join and leave.
+2. In an OpenROAD session on the final database, take out the fill cells,
+   run ``global_route -start_incremental``, clear the do-not-touch mark of
+   the spares used and of their tie nets, and move their pins from the tie
+   nets to the new nets. A tie cell left without loads stays in place.
+3. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``)
+   and of the clock nets with a non-default rule, run
+   ``global_route -end_incremental`` and ``detailed_route``, then put the fill
+   cells back.
+4. Run the final stage (GDS and density fill) and sign-off with a
+   configuration whose ``[frozen]`` start is release 1.3's final database
+   and whose keep list adds ``base_layers``, so that every cell stays where
+   it was, and with the equivalence check against the changed RTL.
+
 Outline and pins
 ----------------
 
@@ -497,6 +587,22 @@ each SRAM read at both corners as above, the core and channel utilization
 with clock insertion delay and skew, the clock figures per region, the
 absence of TopMetal2 shapes, the density of the layers the block owns, and
 the timing with the fill counted as ground.
+
+On a layout with spare cells (release 1.3) a ninth check,
+``scripts/check_spares.py``, holds the final database to the island plan.
+It fails unless every island is there with its mix and inside its region,
+every spare input is on a tie net of its own island within the fanout limit
+of 8, no spare output drives a load, no spare is on the clock tree, and
+every register's clock pin is within 250 um of a spare of each kind. It
+prints the worst distance per kind, the spare area as a share of the other
+standard cells, and for each island the nearest free-running leaf net with
+a free load and the nearest free net above a leaf buffer. It fails on a copy
+of the database with one island removed and on one with a spare input cut
+from its tie cell (faults ``spare_island_removed`` and
+``spare_input_floating`` of the sign-off configuration). The spare registers
+are left out of the scan flush, since they are on no chain, and out of the
+clock figures, since their clock pins are tied off, and both checks print
+how many they left out.
 
 The kit's density deck is a chip-level rule set and also asks for 25% of
 TopMetal2, which the block must leave empty. The density check therefore

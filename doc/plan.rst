@@ -330,3 +330,104 @@ fill of the final GDS to a copy of the database as ground wires, extracts
 both corners and fails on any negative setup or hold slack in either mode.
 Counting the fill as ground slows the capture clock as much as the data, so
 the hold figure is an estimate rather than a bound.
+
+Spare cells
+~~~~~~~~~~~
+
+A functional fix after tape-out is cheapest when it changes only metal
+masks, so the layout carries spare gates and registers spread over its
+area, with inputs tied and outputs open. They were added in release 1.3 by
+an ECO on release 1.2's routed layout, which moved no cell.
+
+The mix of one island takes the cells that the design already uses, so a
+fix is drawn from the netlist's own vocabulary:
+
+=================== ======================== ===== =========== ============================================
+kind                cell                     count area, um2   why
+=================== ======================== ===== =========== ============================================
+register            ``sg13g2_sdfrbpq_1``     2     127.01      the flow's scan flop with reset; two allow a
+                                                               missing pipeline stage or a two-bit state
+nand2, nor2         ``sg13g2_nand2_1``,      2, 2  29.03       the commonest gates of the netlist, and either
+                    ``sg13g2_nor2_1``                          one builds any small function
+and2, or2           ``sg13g2_and2_1``,       1, 1  18.14       a gate or qualify without an extra inverter
+                    ``sg13g2_or2_1``
+inv                 ``sg13g2_inv_1``         2     10.89       polarity fixes
+mux2                ``sg13g2_mux2_1``        1     18.14       a select or a hold-value path
+xor2                ``sg13g2_xor2_1``        1     14.52       a compare or a parity bit
+aoi21, oai21        ``sg13g2_a21oi_1``,      1, 1  18.14       a term added to an existing enable
+                    ``sg13g2_o21ai_1``
+clock buffer        ``sg13g2_buf_16``        1     45.36       the tree's leaf buffer, to clock the spare
+                                                               registers (see below)
+delay               ``sg13g2_dlygate4sd3_1`` 2     32.66       the hold-repair cell, for a new short path
+tie                 ``sg13g2_tielo``,        5, 1  43.55       ties of the island's 38 spare inputs
+                    ``sg13g2_tiehi``
+=================== ======================== ===== =========== ============================================
+
+An island is 23 cells, 94.56 um of row and 357.44 um2.
+
+Islands sit on a grid in each unit region, at the centres of equal cells
+of the region's box. Every register of release 1.2 lies in a region, so no
+island is needed in the room between regions. The regions exclude the macro
+halos and the channel mouths (the soft blockages), so no island lands there
+either. The grid was chosen from the clock-pin positions of release 1.2's
+4,446 registers, by the Manhattan distance to the nearest island centre.
+The bound is 250 um to the nearest spare of each kind. An island's cells
+spread around its centre, and we keep 25 um of the bound for that, so the
+centres must reach every register within about 225 um.
+
+======== ==== ======= ================================= ====================
+region   grid islands worst distance to a centre, um    a coarser grid gives
+======== ==== ======= ================================= ====================
+lane0    4x2  8       220.0                             252.6 (3x2)
+lane1    4x2  8       216.7                             244.9 (3x2)
+in_port  2x2  4       164.4                             246.8 (1x2)
+out_port 2x2  4       154.5                             228.3 (1x2)
+ratio    2x2  4       166.2                             241.3 (1x2)
+coef     3x1  3       176.6                             239.4 (2x1)
+seq      3x1  3       178.1                             231.7 (2x1)
+======== ==== ======= ================================= ====================
+
+A lane needs eight islands: with six its corner registers by the macros'
+pin edges are 252.6 um from the nearest centre, over the bound before any
+spread. The gap-column regions and the channels would fit the bound at
+their centres with two islands each, but with less than the spread to
+spare, so they get four and three. The 34 islands hold 12,153 um2, which is
+1.81% of release 1.2's 670,562 um2 of standard cells and inside the 1% to
+2% that we allow for spares. The distance bound binds the lanes and the
+area bound binds the mix, so neither gives.
+
+The ECO places each island's cells, widest first, in the free sites
+nearest the island's centre inside its region, after the fill cells have
+been taken out. A site is refused where a signal via lands on Metal1, since
+a spare's Metal1 pins would short to it. The island's inputs are then
+tied, eight at most to a tie cell (the Liberty fanout limit), each tie cell
+at the middle of its pins. A spare register's reset is tied high (inactive),
+and its clock, scan enable, scan input and data low, so it is on no clock
+tree and in no scan chain. Outputs are left open. Only the tie nets are
+new, and the router also routes the clock nets again whole, because its
+incremental mode leaves pieces of the rule-carrying clock nets open.
+
+Every spare cell, tie cell and tie net carries the prefix ``spare_``. An
+island is named ``spare_<region>_<column><row>``, counted from the west and
+from the south (``spare_lane0_00`` is the south-west island of lane 0). Its
+cells are ``<island>_<kind>_<n>``, its tie cells ``<island>_tielo_<n>`` and
+``<island>_tiehi_0``, and its tie nets ``<island>_lo<n>`` and
+``<island>_hi0``.
+
+A spare register is clocked by joining its clock pin to the nearest leaf
+net of the tree that drives fewer than eight loads and has no clock gate
+above it. It then sits at the depth of its neighbours and shares their
+skew. Of release 1.2's 871 leaf nets, 724 drive fewer than eight loads, and
+the spare check names the nearest one for each island, with the nearest
+net above a leaf buffer for the second way below. Where no such net is
+near enough, or more spare registers need a clock than one net can take,
+the island's ``sg13g2_buf_16`` is joined to the net above a leaf buffer, if
+that net has a free load, and drives up to eight spare registers. A new
+path that misses hold is repaired with the island's delay cells in front of
+its capture pin.
+
+The ECO's size follows from the island count: 34 islands of 17 spares and
+6 tie cells add 782 cells, and no cell is moved, resized or removed. The
+204 tie nets are new, at most 207 clock nets are routed again, and we allow
+one rerouted neighbour for each tie net, so at most 615 nets are rerouted.
+These are the goals of the ECO's sign-off configuration.

@@ -119,6 +119,16 @@ release 1.2     same, library ECO     eco        +0.112    0         +0.068    -
 release 1.2     same                  final      --        --        --        --       --         670,562 (56.6%)      9 min
 release 1.2     same, --release       sign-off   +0.113    0         +0.068    0        0          670,562 (56.6%)      35 min
 release 1.2     same                  views      +0.112    0         +0.068    --       --         670,562 (56.6%)      8 min
+spare cells     4eb2257, islands on   eco        +0.103    0         +0.068    --       0 router   682,715 (57.1%)      14 min
+                release 1.2's layout
+spare cells     same, one tie net     sign-off   +0.111    0         +0.069    0        0          682,715 (57.1%)      56 min
+                with partial
+                parasitics
+spare cells     that net routed again eco        +0.103    0         +0.067    --       0 router   682,715 (57.1%)      14 min
+                with the clock nets
+spare cells     same                  final      --        --        --        --       --         682,715 (57.1%)      9 min
+spare cells     same, --record        sign-off   +0.111    0         +0.068    0        0          682,715 (57.1%)      57 min
+spare cells     same                  views      +0.103    0         +0.067    --       --         682,715 (57.1%)      10 min
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -160,6 +170,11 @@ Records:
   that fix them, and the port wires that needed no change.
 - Release 1.2: ``make release-1.2`` from a clean checkout, its verdict, the
   time of each stage and the comparison with the release 1.1 run.
+- Spare cells: the 34 islands of the plan added to release 1.2's layout,
+  the plan's figures against the run's, the tie net that did not extract
+  whole and the round that routes such nets again, the own checks that
+  needed to know about spares, the ECO's size against its goals and the
+  figures against release 1.2.
 
 The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):

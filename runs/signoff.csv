@@ -33,3 +33,20 @@ asrc_lib,setup_slack_ns,0.113451
 asrc_lib,synth_cells,33279
 asrc_lib,timed_endpoints,23470
 asrc_lib,wire_length_um,2.14881e+06
+asrc_spare,bench_frame_cycles,618
+asrc_spare,bench_lost_samples,0
+asrc_spare,bench_mismatches,0
+asrc_spare,bench_workload_cycles,44864
+asrc_spare,cell_area_um2,682715
+asrc_spare,core_area_um2,2.42537e+06
+asrc_spare,die_area_um2,2.46741e+06
+asrc_spare,excepted_endpoints,16
+asrc_spare,exceptions,7
+asrc_spare,hold_slack_ns,0.068191
+asrc_spare,max_delays_ns,7.3
+asrc_spare,period_ns,7.3
+asrc_spare,power_mw,59.9144
+asrc_spare,setup_slack_ns,0.110584
+asrc_spare,synth_cells,33279
+asrc_spare,timed_endpoints,23470
+asrc_spare,wire_length_um,2.15568e+06
