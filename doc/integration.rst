@@ -105,8 +105,7 @@ fill counted as ground setup is +0.024 ns (from +0.028). Lane 1's
 accumulate loop lost 0.019 ns (+0.831 ns at slow), because one island sits
 beside it. Insertion delay, skew and the SRAM reads are within 0.002 ns
 of release 1.1's, power is 59.9 mW and the IR drop 0.067% on VDD. The
-standard-cell area is 682,715 um2, 57.1%
-of the core with the macros.
+standard-cell area is 682,715 um2, 57.1% of the core with the macros.
 
 Spare cells
 ~~~~~~~~~~~
@@ -169,7 +168,8 @@ A metal-only change on this layout goes as follows:
 3. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``)
    and of the clock nets with a non-default rule, run
    ``global_route -end_incremental`` and ``detailed_route``, then put the fill
-   cells back.
+   cells back. Extract the result and route again, with the clock nets, any
+   net that OpenSTA finds partly annotated, as ``flow/spare_nets.tcl`` does.
 4. Run the final stage (GDS and density fill) and sign-off with a
    configuration whose ``[frozen]`` start is release 1.3's final database
    and whose keep list adds ``base_layers``, so that every cell stays where
