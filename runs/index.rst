@@ -129,6 +129,10 @@ spare cells     that net routed again eco        +0.103    0         +0.067    -
 spare cells     same                  final      --        --        --        --       --         682,715 (57.1%)      9 min
 spare cells     same, --record        sign-off   +0.111    0         +0.068    0        0          682,715 (57.1%)      57 min
 spare cells     same                  views      +0.103    0         +0.067    --       --         682,715 (57.1%)      10 min
+spare cells     31bb3dc clean         final      --        --        --        --       --         682,715 (57.1%)      30 min
+                checkout from release
+                1.2's build, same
+                databases
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two

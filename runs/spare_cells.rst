@@ -216,6 +216,14 @@ The other changes are the added cells and their wires: 782 cells,
 rose with the cells. Metal2 density fell by 0.08 points although it gained
 2,860 um of wire, and we did not look into why.
 
+A clean checkout of commit ``31bb3dc``, with a copy of the release 1.2
+run's build folder as its start, ran ``make spare-eco-final check-spares``
+at eight threads in 30 minutes. Its spare database, routed database and
+final database are byte for byte those of the development run, the round
+found the same one net, the spare check passed, and the checkout stayed
+clean, the island table included. The sign-off and views were not run
+there.
+
 Layout
 ------
 
