@@ -16,6 +16,7 @@ UPDATE_DELAY = 64
 MUTE_FRAMES = 8
 OUTPUT_ORDER = (0, 4, 1, 5, 2, 6, 3, 7)
 FIFO_PLACES = 16
+SAMPLE_LEAD = 256
 
 POSITION_MASK = (1 << 40) - 1
 POSITION_SIGN = 1 << 39
@@ -295,6 +296,8 @@ class Converter:
         self.pointer = None
         self.rings = [[0] * RING_SIZE for _ in range(CHANNELS)]
         self.write_index = [0] * CHANNELS
+        self.accept_edges = [[None] * RING_SIZE for _ in range(CHANNELS)]
+        self.reading = []
         self.history = [[] for _ in range(CHANNELS)]
         self.frame_index = 0
         self.busy_until = None
@@ -426,6 +429,34 @@ class Converter:
             self.realigns.append((edge, channel))
         self.rings[channel][index] = signed(word, 24)
         self.write_index[channel] = (index + 1) & (RING_SIZE - 1)
+        self.accept_edges[channel][index] = edge
+
+        # a frame still reading its rings must not see this place change
+        for event_edge, read_end, places in self.reading:
+            if edge < read_end and index in places:
+                self._warn(edge, f"frame reads a ring place (channel {channel}, index {index}) "
+                                 f"accepted {edge - event_edge} edges after its output event")
+
+    def _check_lead(self, event_edge, edge, positions):
+        """Warn where a frame reads a ring place accepted too close to its output event.
+
+        The spec lets a sample reach the ring up to SAMPLE_LEAD edges after
+        its accept, so a frame uses only samples accepted that long before
+        its output event, and later ones that it reads make its result free.
+        """
+        places = {(count - k) & (RING_SIZE - 1) for count, _, _ in positions for k in range(TAPS)}
+        self.reading = [entry for entry in self.reading if entry[1] > edge]
+        self.reading.append((event_edge, edge + self.frame_cycles, places))
+        for channel in range(CHANNELS):
+            for index in sorted(places):
+                accept = self.accept_edges[channel][index]
+                if accept is None or event_edge - accept >= SAMPLE_LEAD:
+                    continue
+                lead = event_edge - accept
+                timing = f"{lead} edges before" if lead >= 0 else f"{-lead} edges after"
+                self._warn(edge, f"frame reads a ring place (channel {channel}, index {index}) "
+                                 f"accepted {timing} its output event")
+                return
 
     # frames
 
@@ -486,6 +517,7 @@ class Converter:
         index = self.frame_index
         self.frame_index += 1
         held, positions = self.held_samples(update.position, update.step, rings)
+        self._check_lead(update.edge, edge, positions)
         outputs = [self.decimate(self.history[c], index) for c in range(CHANNELS)]
 
         # a muted frame still writes its held samples, only its outputs are zero

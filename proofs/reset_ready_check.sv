@@ -4,7 +4,9 @@ module reset_ready_check (
     input logic       rst_n,
     input logic       reset_local,
     input logic       open,
-    input logic [4:0] held_next
+    input logic       accept,
+    input logic [4:0] samples_held_next,
+    input logic [2:0] packets_held_next
 );
 
 `ifdef SHORT_RESET
@@ -37,9 +39,11 @@ module reset_ready_check (
     // What in_ready samples, with the reset term and with it stuck at 1
     logic ready_next;
     logic ready_next_mutant;
+    logic room;
 
-    assign ready_next = rst_n & ~reset_local & open & (held_next < 5'd16);
-    assign ready_next_mutant = rst_n & open & (held_next < 5'd16);
+    assign room = (samples_held_next + {4'd0, accept} < 5'd16) & (packets_held_next + {2'd0, accept} < 3'd4);
+    assign ready_next = rst_n & ~reset_local & open & room;
+    assign ready_next_mutant = rst_n & open & room;
 
     always_comb
         assert (ready_next == ready_next_mutant);
@@ -47,9 +51,11 @@ module reset_ready_check (
 endmodule
 
 bind in_port reset_ready_check u_reset_ready_check (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .reset_local (reset_local),
-    .open        (open),
-    .held_next   (held_next)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .reset_local       (reset_local),
+    .open              (open),
+    .accept            (accept),
+    .samples_held_next (samples_held_next),
+    .packets_held_next (packets_held_next)
 );

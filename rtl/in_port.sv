@@ -1,9 +1,10 @@
 // Input stream port. A word is taken straight from the pins into the capture
 // register together with the frame count, and one cycle later we decode its
-// tag, give a sample its ring index and write it into a 16-word FIFO. The FIFO
-// head is a register that goes to the history as a sample write or to the
-// configuration unit as a packet. in_ready is raised only while the FIFO and
-// the capture register together can still take one more word.
+// tag. A sample gets its ring index and goes into the 16-word sample FIFO, and
+// a packet goes into the 4-word packet FIFO. Each FIFO ends in a head register
+// that feeds the history or the configuration unit, so a packet that waits
+// for a reply place never holds up the samples behind it. in_ready is raised
+// only while both FIFOs can still take the captured word and one more.
 module in_port (
     input  logic        clk,
     input  logic        reset,
@@ -109,17 +110,17 @@ module in_port (
         end
     end
 
-    // FIFO rows
-    // The FIFO holds 16 words as 15 rows plus the head register, and the head
-    // register is filled whenever a row holds a word. Every captured word goes
-    // through a row, so the row clock gates do not wait for the head's pop,
-    // which depends on the configuration unit's decode.
+    // Sample FIFO rows
+    // The FIFO holds 16 samples as 15 rows plus the head register, and the
+    // head register is filled whenever a row holds a sample. Every captured
+    // sample goes through a row, so the row clock gates do not wait for the
+    // head's pop. A row keeps the ring index, channel and sample.
     localparam int ROWS = DEPTH - 1;
 
     logic [3:0]  write_pointer_q;
     logic [3:0]  read_pointer_q;
     logic [3:0]  row_count_q;
-    logic [37:0] fifo_row [ROWS];
+    logic [32:0] fifo_row [ROWS];
     logic        rows_present;
     logic        head_valid_q;
     logic        head_load;
@@ -129,13 +130,13 @@ module in_port (
 
     assign rows_present = row_count_q != 4'd0;
     assign head_load = pop | ~head_valid_q;
-    assign row_write = capture_valid_q;
+    assign row_write = capture_valid_q & capture_is_sample;
     assign row_read = head_load & rows_present;
 
     for (genvar row = 0; row < ROWS; row++) begin : gen_row
         logic        row_enable;
         logic        row_clock;
-        logic [37:0] entry_q;
+        logic [32:0] entry_q;
 
         assign row_enable = row_write & (write_pointer_q == 4'(row));
 
@@ -146,9 +147,9 @@ module in_port (
             .gclk      (row_clock)
         );
 
-        // No reset, because the row count says which rows hold a word
+        // No reset, because the row count says which rows hold a sample
         always_ff @(posedge row_clock) begin
-            entry_q <= {ring_index, capture_word_q};
+            entry_q <= {ring_index, capture_word_q[26:0]};
         end
 
         assign fifo_row[row] = entry_q;
@@ -170,15 +171,12 @@ module in_port (
         end
     end
 
-    // Head register
+    // Sample head register
     logic        head_enable;
     logic        head_clock;
-    logic [37:0] head_next;
-    logic [37:0] head_q;
-    logic        head_sample_q;
+    logic [32:0] head_q;
 
-    assign head_next = fifo_row[read_pointer_q];
-    assign head_enable = row_read | reset_local;
+    assign head_enable = row_read;
 
     cg_cell u_cg_head (
         .clk       (clk),
@@ -187,17 +185,9 @@ module in_port (
         .gclk      (head_clock)
     );
 
-    always_ff @(posedge head_clock) begin
-        if (reset_local) begin
-            head_sample_q <= 1'b0;
-        end else begin
-            head_sample_q <= head_next[31:27] == 5'd0;
-        end
-    end
-
     // No reset on the head word, which is used only with head_valid_q
     always_ff @(posedge head_clock) begin
-        head_q <= head_next;
+        head_q <= fifo_row[read_pointer_q];
     end
 
     always_ff @(posedge clk) begin
@@ -208,29 +198,123 @@ module in_port (
         end
     end
 
-    // Head dispatch
-    assign sample_valid = head_valid_q & head_sample_q;
+    assign sample_valid = head_valid_q;
     assign sample_channel = head_q[26:24];
-    assign sample_index = head_q[37:32];
+    assign sample_index = head_q[32:27];
     assign sample_data = head_q[23:0];
 
-    assign packet_valid = head_valid_q & ~head_sample_q;
-    assign packet_tag = head_q[31:24];
-    assign packet_payload = head_q[23:0];
+    assign pop = sample_valid & sample_ready;
 
-    assign pop = (sample_valid & sample_ready) | (packet_valid & packet_ready);
+    // Packet FIFO rows
+    // The same arrangement for packets, with 3 rows plus the head register
+    localparam int PACKET_DEPTH = 4;
+    localparam int PACKET_ROWS = PACKET_DEPTH - 1;
 
-    // Occupancy
-    logic [4:0] held_q;
-    logic [4:0] held_next;
+    logic [1:0]  packet_write_pointer_q;
+    logic [1:0]  packet_read_pointer_q;
+    logic [1:0]  packet_row_count_q;
+    logic [31:0] packet_row [PACKET_ROWS];
+    logic        packet_rows_present;
+    logic        packet_head_valid_q;
+    logic        packet_head_load;
+    logic        packet_pop;
+    logic        packet_row_write;
+    logic        packet_row_read;
 
-    assign held_next = held_q + {4'd0, accept} - {4'd0, pop};
+    assign packet_rows_present = packet_row_count_q != 2'd0;
+    assign packet_head_load = packet_pop | ~packet_head_valid_q;
+    assign packet_row_write = capture_valid_q & ~capture_is_sample;
+    assign packet_row_read = packet_head_load & packet_rows_present;
+
+    for (genvar row = 0; row < PACKET_ROWS; row++) begin : gen_packet_row
+        logic        row_enable;
+        logic        row_clock;
+        logic [31:0] entry_q;
+
+        assign row_enable = packet_row_write & (packet_write_pointer_q == 2'(row));
+
+        cg_cell u_cg_row (
+            .clk       (clk),
+            .enable    (row_enable),
+            .test_mode (test_mode),
+            .gclk      (row_clock)
+        );
+
+        // No reset, because the row count says which rows hold a packet
+        always_ff @(posedge row_clock) begin
+            entry_q <= capture_word_q;
+        end
+
+        assign packet_row[row] = entry_q;
+    end
 
     always_ff @(posedge clk) begin
         if (reset_local) begin
-            held_q <= '0;
+            packet_write_pointer_q <= '0;
+            packet_read_pointer_q <= '0;
+            packet_row_count_q <= '0;
         end else begin
-            held_q <= held_next;
+            if (packet_row_write) begin
+                packet_write_pointer_q <= (packet_write_pointer_q == 2'(PACKET_ROWS - 1)) ? 2'd0 : packet_write_pointer_q + 2'd1;
+            end
+            if (packet_row_read) begin
+                packet_read_pointer_q <= (packet_read_pointer_q == 2'(PACKET_ROWS - 1)) ? 2'd0 : packet_read_pointer_q + 2'd1;
+            end
+            packet_row_count_q <= packet_row_count_q + {1'd0, packet_row_write} - {1'd0, packet_row_read};
+        end
+    end
+
+    // Packet head register
+    logic        packet_head_enable;
+    logic        packet_head_clock;
+    logic [31:0] packet_head_q;
+
+    assign packet_head_enable = packet_row_read;
+
+    cg_cell u_cg_packet_head (
+        .clk       (clk),
+        .enable    (packet_head_enable),
+        .test_mode (test_mode),
+        .gclk      (packet_head_clock)
+    );
+
+    // No reset on the head word, which is used only with packet_head_valid_q
+    always_ff @(posedge packet_head_clock) begin
+        packet_head_q <= packet_row[packet_read_pointer_q];
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_local) begin
+            packet_head_valid_q <= 1'b0;
+        end else if (packet_head_load) begin
+            packet_head_valid_q <= packet_rows_present;
+        end
+    end
+
+    assign packet_valid = packet_head_valid_q;
+    assign packet_tag = packet_head_q[31:24];
+    assign packet_payload = packet_head_q[23:0];
+
+    assign packet_pop = packet_valid & packet_ready;
+
+    // Occupancy
+    // A captured word is counted in the FIFO that its tag picks. The word
+    // accepted at this edge is not decoded yet, so it counts against both.
+    logic [4:0] samples_held_q;
+    logic [4:0] samples_held_next;
+    logic [2:0] packets_held_q;
+    logic [2:0] packets_held_next;
+
+    assign samples_held_next = samples_held_q + {4'd0, row_write} - {4'd0, pop};
+    assign packets_held_next = packets_held_q + {2'd0, packet_row_write} - {2'd0, packet_pop};
+
+    always_ff @(posedge clk) begin
+        if (reset_local) begin
+            samples_held_q <= '0;
+            packets_held_q <= '0;
+        end else begin
+            samples_held_q <= samples_held_next;
+            packets_held_q <= packets_held_next;
         end
     end
 
@@ -238,7 +322,8 @@ module in_port (
     // Sampling rst_n itself, not the reset pipeline, closes the port at the
     // first edge of a reset. The register therefore has no reset of its own.
     always_ff @(posedge clk) begin
-        in_ready_q <= rst_n & ~reset_local & open & (held_next < 5'(DEPTH));
+        in_ready_q <= rst_n & ~reset_local & open & (samples_held_next + {4'd0, accept} < 5'(DEPTH))
+                  & (packets_held_next + {2'd0, accept} < 3'(PACKET_DEPTH));
     end
 
     assign in_ready = in_ready_q;

@@ -169,6 +169,44 @@ def test_held_sample_saturates():
     assert 2 ** 27 - 1 in found and -2 ** 27 in found
 
 
+# ring places read close to the output event
+
+def lead_run(lead, output=4000):
+    """One sample of channel 0 accepted lead edges before the only output event.
+
+    fs_in comes every 10 edges, far faster than the ports allow, so that a
+    frame at LAG 8 reads ring places written less than 256 edges before its
+    output event.
+    """
+    words = [model.reg_write(model.LAG, 8), model.table_addr(0, 0)]
+    words += [model.table_data(v) for v in model.table_order(PROTOTYPE)]
+    words += [model.table_addr(1, 0)] + [model.table_data(v) for v in DECIMATION]
+    words += [model.reg_write(model.CTRL, 1)]
+    events = [model.Event(1, "reset_low"), model.Event(9, "reset_high")]
+    events += [model.Event(400 + i, "word", w) for i, w in enumerate(words)]
+    events += [model.Event(edge, "fs_in") for edge in range(3005, output + 500, 10)]
+    events.append(model.Event(output - lead, "word", model.sample_word(0, 0x123456)))
+    events.append(model.Event(output, "fs_out", 1))
+    events.append(model.Event(output + 1500, "end"))
+    events.sort(key=lambda event: event.edge)
+
+    converter = model.Converter()
+    frame, = converter.run_events(events)[-1].frames
+    index = converter.accept_edges[0].index(output - lead)
+    places = {(count - k) % 64 for count, _, _ in frame.positions for k in range(32)}
+    assert index in places
+    return converter.warnings, index, frame.start_edge
+
+
+def test_sample_lead_warning():
+    warnings, index, start = lead_run(100)
+    assert warnings == [f"edge {start}: frame reads a ring place (channel 0, index {index}) "
+                        f"accepted 100 edges before its output event"]
+    assert model.SAMPLE_LEAD == 256
+    warnings, _, _ = lead_run(300)
+    assert warnings == []
+
+
 # tracker, by hand
 
 def test_tracker_first_updates():

@@ -1356,12 +1356,15 @@ def run_overflow(tables):
         run.out_ready(start_edge - 60 + count, HOLD_LOW)
     run.out_ready(starts[3] + 100, 0)
     run.samples(enabled, first + length)
-    run.finish(first + length)
+
+    # A second segment after a reset holds the sink off behind packets that
+    # wait for a reply place
+    stall_check = reply_stall_segment(run, first + length + 200)
 
     def check(converter):
-        frames = frames_of(converter)
+        frames = [f for f in converter.segments[1].frames]
         dropped = [f.number for f in frames if f.discarded]
-        replies = converter.segments[-1].replies
+        replies = converter.segments[1].replies
         statuses = [w & 0xFFFF for w in replies
                     if w >> 24 == model.TAG_READ_REPLY and (w >> 16) & 0xFF == model.STATUS]
         if not dropped or not statuses[0] & model.OVERFLOW or statuses[1] & model.OVERFLOW:
@@ -1373,8 +1376,144 @@ def run_overflow(tables):
         if any(all(w & 0xFFFFFF == 0 for w in f.words) for f in held):
             raise GenerationError("overflow: a frame held off has only zero samples")
         return (f"frames {dropped} discarded in the stall and at 10 and 9 words, "
-                f"STATUS {statuses[0]:#06x} then {statuses[1]:#06x} after W1C")
+                f"STATUS {statuses[0]:#06x} then {statuses[1]:#06x} after W1C; {stall_check(converter)}")
     return run, check
+
+
+class HeldSamples(model.Converter):
+    """Converter whose ring writes from accepts in a window land only at its end.
+
+    The ring index is still given at the accept, as in a block that queues
+    samples behind a packet waiting for a reply place until the sink stall ends.
+    """
+
+    def __init__(self, first, last):
+        super().__init__()
+        self.first, self.last = first, last
+
+    def _sample(self, word, edge):
+        channel = word >> 24
+        saved = list(self.rings[channel])
+        super()._sample(word, edge)
+        if self.first <= edge < self.last:
+            index = (self.write_index[channel] - 1) % model.RING_SIZE
+            value = self.rings[channel][index]
+            self.rings[channel] = saved
+            self._schedule(self.last, model.WORD, (channel, index, value))
+
+    def _internal(self, edge, kind, payload):
+        if kind == model.WORD:
+            channel, index, value = payload
+            self.rings[channel][index] = value
+        else:
+            super()._internal(edge, kind, payload)
+
+
+def reply_stall_segment(run, cycle):
+    """Reset at cycle, then sink stalls with words waiting for reply places; returns the check."""
+    # The draw of its own keeps the first stall's samples off adjacent edges
+    run.rng = random.Random(113)
+    release, ready = start(run, cycle, lag=8)
+    first = release + CLOSED + 1
+    length = 62000
+    run.train("in", first, first + length, 813)
+    run.train("out", first + 470, first + length, 875)
+    enabled = enable(run, ready)
+    run.set_mode(enabled, 1)
+
+    trial = model.Converter()
+    trial.run_events(run.model_events(0, 70))
+    settled = next(u.edge for u in trial.segments[-1].updates
+                   if u.edge > enabled and u.locked and not u.mute)
+    event = out_events_between(run, settled + 1, first + length)[3]
+
+    # Six words that need a reply, one per edge just after the sink is held
+    # off. Four reads fill the reply path, and the unknown tag and the
+    # malformed sample then wait in the packet FIFO while the samples of the
+    # next two input frames go past them.
+    first_words = [model.reg_read(model.ID)] * 4 + [0x84C0FFEE, 0x08ABCDEF]
+    stall = run.quiet(event + model.UPDATE_DELAY + 700, len(first_words) + PACKET_SPAN)
+    run.out_ready(stall - 1, HOLD_LOW)
+    for offset, word in enumerate(first_words):
+        run.word(stall + offset, word)
+    run.reserve(stall - 1, stall + len(first_words) + PACKET_SPAN)
+    resume = stall + 13009
+    run.out_ready(resume - 1, 0)
+    run.samples(enabled, stall, tail=True)
+    opening = [e for e in run.events("in") if e > stall][:3]
+    run.samples(opening[0], opening[2])
+    first_mode_end = out_events_between(run, resume + 3000, first + length)[0]
+    run.set_mode(first_mode_end, 0)
+
+    # Twelve words that need a reply, more than the reply path and the packet
+    # FIFO hold, so in_ready falls until the sink drains the replies. No
+    # sample is offered while they wait, because the model takes each
+    # WORD_WAIT at a corner of its own and not at the real accept edge.
+    second_words = [
+        model.reg_read(model.ID), 0xA5123456, 0x0F000001, model.reg_read(7),
+        model.reg_write(model.LAG, 7), model.table_addr(0, 5), model.reg_read(model.ID),
+        0xFF5A5A5A, 0x7F3C3C3C, model.reg_write(model.PERIOD_IN, 1), model.table_data(9),
+        model.reg_read(model.ID),
+    ]
+    later = out_events_between(run, resume + 10000, first + length)[0]
+    second = run.quiet(later, 2 * len(second_words) + PACKET_SPAN)
+    run.set_mode(second - 200, 1)
+    run.out_ready(second - 1, HOLD_LOW)
+    run.packets(second, second_words, quiet=False)
+    released = run.quiet(second + 5000, PACKET_SPAN)
+    run.out_ready(released - 1, 0)
+    run.reserve(released - 1, released + PACKET_SPAN)
+    run.samples(resume, second - 300)
+    run.samples(released + 1000, first + length)
+    second_mode_end = out_events_between(run, released + 4000, first + length)[0]
+    run.set_mode(second_mode_end, 0)
+    run.finish(first + length)
+
+    def check(converter):
+        frames = converter.segments[-1].frames
+        stalls = (("first", stall, resume, second, first_words),
+                  ("second", second, released, first + length, second_words))
+        outside = [f.number for f in frames if f.discarded
+                   and not any(low <= f.start_edge <= high for _, low, high, _, _ in stalls)]
+        if outside:
+            raise GenerationError(f"overflow, reply stall: frames {outside} discarded outside the stalls")
+        notes = []
+        for name, low, high, following, words in stalls:
+            inside = [f.number for f in frames if f.discarded and low <= f.start_edge <= high]
+            if not inside:
+                raise GenerationError(f"overflow, reply stall: no frame discarded in the {name} stall")
+            after = [f for f in frames if high <= f.event_edge < following and not f.muted]
+            live = require_data("overflow, reply stall", after, 8)
+            notes.append(f"{name} stall {high - low} edges with {len(words)} reply words, "
+                         f"frames {inside[0]} to {inside[-1]} discarded, "
+                         f"{live} frames with data after")
+
+        # A block with only three reply places holds three packets in the
+        # first stall and drops in_ready for the edge after every accept, so
+        # its samples are kept two edges apart.
+        accepts = sorted(c + 1 for c, op, w, _ in run.words
+                         if op == OP_WORD and w >> 24 < model.CHANNELS and stall < c < resume)
+        if any(b - a < 2 for a, b in zip(accepts, accepts[1:])):
+            raise GenerationError("overflow, reply stall: samples on adjacent edges in the first stall")
+
+        replies = converter.segments[-1].replies
+        if len(replies) != len(first_words) + len(second_words):
+            raise GenerationError(f"overflow, reply stall: {len(replies)} replies")
+        errors = sum(1 for w in replies if w >> 24 == model.TAG_ERROR)
+
+        # the same run with every sample accepted in the first stall written
+        # to the ring only at its end must change the frames kept after it
+        late = HeldSamples(stall, resume)
+        late.run_events(run.model_events(0, 70))
+        kept = {f.number: f.words for f in frames if not f.discarded}
+        changed = [f.number for f in late.segments[-1].frames
+                   if f.number in kept and f.event_edge > resume and f.words != kept[f.number]]
+        if len(changed) < 4:
+            raise GenerationError(f"overflow, reply stall: held stall samples change only frames {changed}")
+        notes.append(f"{len(replies)} replies ({errors} errors), samples held to the end of "
+                     f"the first stall change {len(changed)} kept frames")
+        return "; ".join(notes)
+    return check
 
 
 def runs(tables):
