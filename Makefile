@@ -47,8 +47,6 @@ proofs:
 	cd proofs && sby -f -j 2 --prefix ../build/proofs/frame_count frame_count.sby
 
 include flow/flow.mk
-include flow/lib_eco.mk
-include flow/spare_eco.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/early

@@ -18,6 +18,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export LOAD_ADDITIONAL_FILES = 0
 
 # Corners
+# The standard-cell Liberty is the kit's copy (revision 0.1.4) at every corner, in place of the
+# platform's older copy (0.1.3).
+KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 # Mapping reads the slow corner, where timing is signed off.
 export LIB_FILES = $(SLOW_LIB_FILES)
@@ -81,6 +87,9 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export ASRC_FLOW_SDC = flow/asrc_flow.sdc
 # The stock repair runs before the port budgets follow the tree, so post_cts.tcl repairs instead.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup repair leaves out rebuffering. On the accumulators it strung up to 56 buf_1 in series
+# on a low bit that shares its driver with the carry chain, which then missed by 1.25 ns.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 export HOLD_SLACK_MARGIN = 0.05
 # The stock metrics take minutes a stage here, and each stage writes its own timing reports.
 export SKIP_REPORT_METRICS = 1

@@ -15,13 +15,11 @@ UTILIZATION = 0.52
 FROZEN_CORE = (3114.72, 778.68)
 ASPECT = 4.0
 HALO = 20.0
-# The die is exactly 4:1, so the two y margins add up to a quarter of the two x margins.
-# 13.44 um is 28 sites. The floorplan snaps the core's lower edge to whole rows from the die
-# origin, so the south margin is one row (3.78 um) and the north one takes the rest (2.94 um).
-# Both are whole 0.42 um tracks, which start at the die origin.
-DIE_MARGIN_X = 13.44
-DIE_MARGIN_SOUTH = 3.78
-DIE_MARGIN_NORTH = 2.94
+# The die frozen at RTL freeze is 3134.88 x 801.36 um around the frozen core. Its margins are
+# whole sites (21) and whole rows (3), so the rows and the 0.42 um tracks start on the core edge.
+FROZEN_DIE = (3134.88, 801.36)
+DIE_MARGIN_X = 10.08
+DIE_MARGIN_Y = 11.34
 TRACK_PITCH = 0.42
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -164,10 +162,10 @@ def main():
     if (sized_width, sized_height) != FROZEN_CORE:
         print(f"note: the netlist sizes the core at {sized_width:.2f} x {sized_height:.2f} um; "
               f"the frozen core {width:.2f} x {height:.2f} um is used")
-    core = (DIE_MARGIN_X, DIE_MARGIN_SOUTH, round(DIE_MARGIN_X + width, 3), round(DIE_MARGIN_SOUTH + height, 3))
-    die = (0.0, 0.0, round(core[2] + DIE_MARGIN_X, 3), round(core[3] + DIE_MARGIN_NORTH, 3))
-    if abs(die[2] - ASPECT * die[3]) > 0.001:
-        sys.exit(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um is not {ASPECT:g}:1")
+    core = (DIE_MARGIN_X, DIE_MARGIN_Y, round(DIE_MARGIN_X + width, 3), round(DIE_MARGIN_Y + height, 3))
+    die = (0.0, 0.0, round(core[2] + DIE_MARGIN_X, 3), round(core[3] + DIE_MARGIN_Y, 3))
+    if (die[2], die[3]) != FROZEN_DIE:
+        sys.exit(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um is not the frozen {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
     left, bottom, right, top = core
 
     # Columns

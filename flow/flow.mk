@@ -22,9 +22,8 @@ export ASRC_RTL
 
 FLOW_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-# The standard-cell Liberty is the platform's copy. The library ECO times its folder with the
-# kit's copy (CELL_LIBERTY).
-CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The standard-cell Liberty is the kit's copy, as in config.mk
+CELL_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 FLOW_LIBERTY = $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib
 FLOW_LEFS = $(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(sram).lef)
 FLOW_SLOW_LIBS = $(FLOW_LIBERTY) $(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
@@ -47,6 +46,7 @@ FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 SUPPLY_SOURCES = signoff/asrc.supply.toml
 FILL_CELLS = $(shell sed -n "s/^export FILL_CELLS = //p" $(FLOW_CONFIG))
 PLACE_DENSITY = $(shell sed -n "s/^export PLACE_DENSITY = //p" $(FLOW_CONFIG))
+SETUP_MOVE_SEQUENCE = $(shell sed -n "s/^export SETUP_MOVE_SEQUENCE = //p" $(FLOW_CONFIG))
 
 # Content stamps
 # The second argument is the config.mk heading where the stage's settings end.
@@ -185,7 +185,7 @@ $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.done FORCE
 # that sign-off gives every check a figure.
 ECO_ROUNDS ?= 3
 ECO_RUN = ECO_SLOW_LIBS="$(FLOW_SLOW_LIBS)" ECO_FAST_LIBS="$(FLOW_FAST_LIBS)" ECO_WORK=$(FLOW_WORK)/eco \
-	ECO_SDC=flow/asrc_flow.sdc FILL_CELLS="$(FILL_CELLS)" openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl
+	ECO_SDC=flow/asrc_flow.sdc FILL_CELLS="$(FILL_CELLS)" ECO_SEQUENCE=$(SETUP_MOVE_SEQUENCE) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum
 	rm -rf $(FLOW_WORK)/eco $(FLOW_LOGS)/5_4_eco_* && mkdir -p $(FLOW_WORK)/eco
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/eco/round_0.odb
@@ -296,8 +296,8 @@ final: $(FLOW_STAMPS)/final.done
 VIEWS = $(FLOW_WORK)/views
 VIEW_RUN = VIEW_DIR=$(VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	openroad -no_init -no_splash -exit
-# LIBERTY_COPIES_FLAGS=--both-met makes a miss with either Liberty copy fail the views.
-LIBERTY_COPIES_FLAGS ?=
+# With --both-met a miss with either Liberty copy fails the views.
+LIBERTY_COPIES_FLAGS ?= --both-met
 VIEW_FILES = asrc.gds asrc.lef asrc.v asrc_slow.spef asrc_fast.spef asrc_func.sdc asrc_shift.sdc \
 	asrc_func_slow.lib asrc_func_fast.lib asrc_shift_slow.lib asrc_shift_fast.lib \
 	asrc_func_slow_hold.lib asrc_func_fast_hold.lib asrc_shift_slow_hold.lib asrc_shift_fast_hold.lib
@@ -362,18 +362,21 @@ signoff: $(FLOW_STAMPS)/final.done
 	status=0; \
 	signoff run signoff/asrc.toml -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	openroad -python -no_init -no_splash -exit flow/macro_gaps.py $(FLOW_RESULTS)/6_final.odb || status=1; \
-	if [ -f $(OWN_CHECKS) ]; then bash $(OWN_CHECKS) || status=1; fi; \
+	if [ -f $(OWN_CHECKS) ]; then bash $(OWN_CHECKS) --liberty $(CELL_LIBERTY) --signoff $(SIGNOFF_OUT) || status=1; fi; \
 	exit $$status
 
 # Release run
 # Every stage from an empty build folder, sign-off with --release and the own checks, then the
 # hand-off views and their checks. Each step runs even when an earlier one failed, so that the
-# record has every verdict, and the stamps' times give the time of each stage.
+# record has every verdict, and the stamps' times give the time of each stage. A layout whose
+# figures moved is released with RELEASE_SIGNOFF_FLAGS="--release --record", which writes
+# runs/signoff.csv afresh.
+RELEASE_SIGNOFF_FLAGS ?= --release
 release:
 	@test ! -e $(FLOW_STAMPS)/synth.sum || { echo "FAIL: a release starts from an empty build folder"; exit 1; }
 	mkdir -p $(FLOW_STAMPS) && date +'start %F %T' | tee $(FLOW_STAMPS)/release.times
 	status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)" || status=1; \
 	date +'signoff %F %T' >> $(FLOW_STAMPS)/release.times; \
 	$(MAKE) --no-print-directory views || status=1; \
 	date +'views %F %T' >> $(FLOW_STAMPS)/release.times; \

@@ -198,6 +198,41 @@ proc adopt_region_cells {{reach_um 60.0}} {
         }
     }
     utl::info FLW 1013 "$adopted cells without a unit joined the region that they sit in or beside, $moved of them moved inside it."
+
+    # Global placement keeps only a cell's centre inside its fence, and one member that
+    # overhangs the edge makes the legalizer place its whole group again as well.
+    set clamped 0
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                if {![$inst isPlaced] || [$inst isFixed]} {
+                    continue
+                }
+                set box [$inst getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set nearest ""
+                foreach boundary [$region getBoundaries] {
+                    set dx [expr {max([$boundary xMin] - $x, $x - [$boundary xMax], 0)}]
+                    set dy [expr {max([$boundary yMin] - $y, $y - [$boundary yMax], 0)}]
+                    set distance [expr {max($dx, $dy)}]
+                    if {$nearest eq "" || $distance < $nearest_distance} {
+                        set nearest $boundary
+                        set nearest_distance $distance
+                    }
+                }
+                set width [expr {[$box xMax] - [$box xMin]}]
+                set height [expr {[$box yMax] - [$box yMin]}]
+                set new_x [expr {min(max([$box xMin], [$nearest xMin]), [$nearest xMax] - $width)}]
+                set new_y [expr {min(max([$box yMin], [$nearest yMin]), [$nearest yMax] - $height)}]
+                if {$new_x != [$box xMin] || $new_y != [$box yMin]} {
+                    $inst setLocation $new_x $new_y
+                    incr clamped
+                }
+            }
+        }
+    }
+    utl::info FLW 1018 "$clamped region members across their region's edge moved inside it."
 }
 
 # The clock tree and global route stages legalize inside the stock scripts, with no hook in

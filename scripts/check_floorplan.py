@@ -19,6 +19,7 @@ HALO = 20.0
 MIDDLE_GAP = 3.78
 CHANNEL_DENSITY_LIMIT = 0.65
 FROZEN_CORE = (3114.72, 778.68)
+FROZEN_DIE = (3134.88, 801.36)
 # Share of a unit's cell area that must lie inside its region after legalization
 REGION_SHARE = 0.99
 CHAINS = 8
@@ -184,15 +185,20 @@ def check_die(block):
     die, core = block.getDieArea(), block.getCoreArea()
     units = block.getDbUnitsPerMicron()
     width, height = die.xMax() - die.xMin(), die.yMax() - die.yMin()
-    if abs(width - round(ASPECT * height)) > 1:
-        fail(f"outline: die {width / units:.3f} x {height / units:.3f} um is {width / height:.5f}:1, not exactly 4:1")
+    frozen_die = tuple(round(value * units) for value in FROZEN_DIE)
+    if (die.xMin(), die.yMin(), width, height) != (0, 0) + frozen_die:
+        fail(f"outline: die {width / units:.3f} x {height / units:.3f} um at {die.xMin() / units:.2f} "
+             f"{die.yMin() / units:.2f} is not the frozen {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um at the origin")
     frozen = tuple(round(value * units) for value in FROZEN_CORE)
     if (core.xMax() - core.xMin(), core.yMax() - core.yMin()) != frozen:
         fail(f"outline: core {(core.xMax() - core.xMin()) / units:.2f} x {(core.yMax() - core.yMin()) / units:.2f} um "
              f"is not the frozen {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um")
-    print(f"die {width / units:.2f} x {height / units:.2f} um ({width * height / units ** 2:,.0f} um2), "
-          f"core at {core.xMin() / units:.2f} {core.yMin() / units:.2f}")
-    passed("die exactly 4:1 around the frozen core", since)
+    margins = (core.xMin() - die.xMin(), die.xMax() - core.xMax(), core.yMin() - die.yMin(), die.yMax() - core.yMax())
+    if margins[0] != margins[1] or margins[2] != margins[3]:
+        fail(f"outline: core is off centre in the die (margins {', '.join(f'{m / units:.2f}' for m in margins)} um)")
+    print(f"die {width / units:.2f} x {height / units:.2f} um ({width * height / units ** 2:,.0f} um2, "
+          f"{width / height:.3f}:1), core at {core.xMin() / units:.2f} {core.yMin() / units:.2f}")
+    passed("frozen die around the frozen core", since)
 
 
 def read_plan(path):

@@ -3,7 +3,7 @@
 #   scripts/own_checks.sh [--odb FILE] [--synth FILE] [--gds FILE] [--chains FILE]
 #                         [--liberty DIR] [--signoff DIR] [--spares FILE] [--out DIR]
 # --liberty names the folder of the standard-cell Liberty for the timing checks (default: the
-# platform's copy), and --signoff the sign-off run whose parasitics they read. --spares names
+# kit's copy), and --signoff the sign-off run whose parasitics they read. --spares names
 # the island plan of a layout with spare cells, and adds the spare check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -12,7 +12,7 @@ odb=build/asrc/results/6_final.odb
 synth=build/asrc/results/1_2_yosys.v
 gds=build/asrc/results/6_final.gds
 chains=build/asrc/reports/3_scan_chains.txt
-liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib
+liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 signoff=build/signoff/asrc
 out=build/own
 fill_timing=

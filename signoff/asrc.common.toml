@@ -106,3 +106,11 @@ build = """printf '%s\n' 'import odb' 'db = odb.dbDatabase.create()' 'odb.read_d
 command = "make check-floorplan CHECK_AFTER="
 says = "is outside region seq"
 needs = ["build/asrc/results/2_floorplan.odb", "build/asrc/results/3_place.odb", "build/asrc/floorplan/floorplan.json"]
+
+# A die grown to the old 4:1 margins, 6.72 um wider and 15.96 um lower, must stop the floorplan check
+[[fault]]
+name = "die_off_frozen"
+build = """printf '%s\n' 'import odb' 'db = odb.dbDatabase.create()' 'odb.read_db(db, "build/asrc/results/2_floorplan.odb")' 'block = db.getChip().getBlock()' 'block.setDieArea(odb.Rect(0, 0, 3141600, 785400))' 'odb.write_db(db, "build/asrc/results/2_floorplan.odb")' > build/grow_die.py && openroad -python -no_init -no_splash -exit build/grow_die.py"""
+command = "make check-floorplan CHECK_AFTER="
+says = "is not the frozen 3134.88 x 801.36 um"
+needs = ["build/asrc/results/2_floorplan.odb", "build/asrc/results/3_place.odb"]

@@ -54,7 +54,17 @@ max = 0
 figure = "bench_frame_cycles"
 max = 713
 
-# Frozen outline: the die declared at RTL freeze (3134.88 x 801.36 um), as an upper bound
+# Frozen outline: the die declared at RTL freeze (3134.88 x 801.36 um). The block must sign off inside it,
+# and the receiver bank and the output port block fix its height (bounds 2 nm either side for rounding).
 [[goal]]
 figure = "die_area_um2"
 max = 2512168
+
+[[goal]]
+figure = "die_width_um"
+max = 3134.882
+
+[[goal]]
+figure = "die_height_um"
+min = 801.358
+max = 801.362

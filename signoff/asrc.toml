@@ -11,6 +11,22 @@ synth = "build/asrc/results/1_2_yosys.v"
 odb = "build/asrc/results/6_final.odb"
 gds = "build/asrc/results/6_final.gds"
 
+# The kit's standard-cell Liberty (revision 0.1.4), which the flow also maps and repairs with
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # Density fill stripped from the final GDS must stop the density check
 [[fault]]
 name = "fill_stripped"
