@@ -11,10 +11,10 @@ only the requirements, the plan and the interface specification. Rows Q come
 from the sign-off run of closure 1, and rows R from a review of the changes
 that followed (the decimation table's region and the fill designed for
 timing), made with the plan, the interface specification and the changed
-scripts, and worked on the closure 1 layout and the new placement. Each row
-gives the failing case,
-its severity, the fix and the bench run or flow result that covers it. Bench
-runs are named by their ``+test`` argument.
+scripts, and worked on the closure 1 layout and the new placement. Row T1
+is a fault of the input port found after these reviews. Each row gives the
+failing case, its severity, the fix and the bench run or flow result that
+covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +280,8 @@ runs are named by their ``+test`` argument.
      - The message FLW 1017 is used twice, and ``adopt_region_cells`` would move a locked cell if the regions outlived global routing.
      - Left for the next change of the region script, since any change to it rebuilds the layout. The regions are lifted for good after global routing, so neither can act today.
      - none
+   * - T1
+     - serious
+     - Five REG_READs during a 13,000-edge sink stall at LAG 8 fill the reply places, and the fifth waits at the head of the input FIFO that samples and packets share. The samples behind it reach the ring only after the stall, and the next frames use old ring contents.
+     - Separate sample and packet FIFOs in the input port. The specification states that a frame uses every sample accepted 256 edges before its output event.
+     - ``overflow``, its second segment

@@ -271,10 +271,11 @@ local reset registers and the first cycle of the history clear. Both ports
 close at the first edge that samples it low. A word can still move at that
 edge, since ``in_ready`` and ``out_valid`` were high before it, and an input
 word accepted there is discarded. A reset returns every register to its reset
-value (``run`` is cleared and LAG goes back to 16), empties both FIFOs and
-discards every word in flight, every frame and every pending start. Frame
-sync edges seen during the reset or the clear that follows are ignored. The
-filter tables survive a reset.
+value (``run`` is cleared and LAG goes back to 16), empties the input port's
+sample and packet FIFOs, the output FIFO and the reply buffer, and discards
+every word in flight, every frame and every pending start. A frame-sync rise
+counts only if its event is no earlier than the edge at which ``in_ready``
+rises after the reset. The filter tables survive a reset.
 
 After power-up the chip controller brings the block up as follows:
 
@@ -283,10 +284,10 @@ After power-up the chip controller brings the block up as follows:
 2. Raise ``rst_n``. The block clears its input and decimator histories and
    raises ``in_ready`` no more than 300 edges after the first edge that
    samples ``rst_n`` high.
-3. Load both filter tables with TABLE_ADDR and TABLE_DATA packets, about
-   2,400 cycles for the pair. The tables are unknown after power-up, and the
-   block refuses table packets unless ``stopped`` is set, which it is after a
-   reset.
+3. Load both filter tables with TABLE_ADDR and TABLE_DATA packets, 2,178
+   words and about 2,180 cycles for the pair. The tables are unknown after
+   power-up, and the block refuses table packets unless ``stopped`` is set,
+   which it is after a reset.
 4. Set CTRL.run. The first frame starts at the next ``fs_out`` event. Frames
    give zero samples (muted) until the ratio tracker has locked to both
    frame syncs and made eight locked updates.

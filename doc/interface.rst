@@ -59,6 +59,8 @@ tag          name        payload
 0x84 to 0xFF (unknown)   refused with error 0x01
 ============ =========== =============================================================
 
+Bits given as zero in a packet are ignored.
+
 Output words:
 
 ====== =========== =============================================================
@@ -73,6 +75,12 @@ Every input word is either a sample or a packet of one word. A REG_WRITE,
 TABLE_ADDR or TABLE_DATA that succeeds gives no reply. A REG_READ gives one
 read reply. A refused word gives one error reply and changes nothing else.
 Replies leave in the order of the words that caused them.
+
+Accepted words wait in two FIFOs of the input port, the sample FIFO for
+samples and the packet FIFO for every other word. ``in_ready`` is low while
+16 samples or 4 packets wait. A word counts in both FIFOs until its tag is
+decoded, one edge after it is accepted. Packets are processed in order, at
+most one per edge.
 
 Samples and replies share the output stream, and their interleaving is free.
 The testbench therefore compares the sample sequence and the reply sequence
@@ -123,7 +131,7 @@ bit name         kind   set when
 1   locked       live   the last tracker update was locked
 2   muted        live   the mute counter is not zero
 3   overflow     sticky a frame's results were discarded (output FIFO)
-4   packet_error sticky an error reply was sent
+4   packet_error sticky a word was refused
 5   overrun      sticky an ``fs_out`` event was dropped (frame busy and one start pending)
 6   unlock       sticky a tracker update was unlocked after a locked one
 === ============ ====== ==================================================================
@@ -133,8 +141,8 @@ the live bits alone. When a write and a new setting of a sticky bit happen at
 the same edge, the bit ends set.
 
 A register write takes effect when the block processes the packet, at most
-24 cycles after the word is accepted while the input FIFO holds no earlier
-word. Its order against an ``fs_in`` or ``fs_out`` event inside that window
+24 cycles after the word is accepted while no earlier packet waits for a reply
+place. Its order against an ``fs_in`` or ``fs_out`` event inside that window
 is free, so tests keep register writes at least 32 cycles away from frame-sync
 events. A read reply gives the register as it stands when the packet is
 processed, with the same rule.
@@ -158,9 +166,10 @@ complement, and unity gain is 2^23 (all 256 taps sum to about 2^23).
 
 A load is a TABLE_ADDR with table 0 (interpolation) or 1 (decimation) and a
 start index, then any number of TABLE_DATA words. Each TABLE_DATA writes the
-entry at the pointer and then increments the pointer. Both are refused unless
-``stopped`` is set, so a frame never mixes old and new coefficients. The
-tables cannot be read back.
+entry at the pointer and then increments the pointer. After a reset, a
+TABLE_DATA before the first TABLE_ADDR is refused with 0x06. Both are refused
+unless ``stopped`` is set, so a frame never mixes old and new coefficients.
+The tables cannot be read back.
 
 Operation
 ---------
@@ -170,7 +179,8 @@ Reset
 
 ``rst_n`` is synchronous and active low. Its minimum length is four cycles:
 it must be sampled low at four consecutive edges. A reset returns every
-register to its reset value, ``run`` and LAG included, empties both FIFOs,
+register to its reset value, ``run`` and LAG included, empties the input
+port's sample and packet FIFOs, the output FIFO and the reply buffer,
 discards every word in flight, frame and pending start, and clears the input
 and decimator histories to zero. Only the filter tables survive.
 
@@ -188,9 +198,11 @@ writes the entry again. After
 ``rst_n`` is sampled high again, the block clears its histories and then
 raises ``in_ready``. ``in_ready`` is high again at most 300 edges after the
 first edge at which ``rst_n`` is sampled high, and an input word offered
-from then on is accepted at once unless the input FIFO is full. Frame-sync
-edges seen during the reset or the clear are ignored. A reset can be applied
-at any cycle, and the sequence above holds whatever state the block was in.
+from then on is accepted at once unless the sample FIFO or the packet FIFO
+is full. A frame-sync rise counts only if its event is no earlier than the
+edge at which ``in_ready`` rises after the reset. Earlier rises, and a level
+that is still high then, are ignored. A reset can be applied at any cycle,
+and the sequence above holds whatever state the block was in.
 
 Frame-sync events
 ~~~~~~~~~~~~~~~~~
@@ -225,6 +237,9 @@ So in steady operation a channel's samples fill consecutive ring places,
 even when the detected ``fs_in`` edge moves by a cycle against the words or a
 stall holds a word across an edge. A sample normally belongs to the input
 frame in which it is accepted, and its index equals that frame's count.
+
+An accepted sample reaches its ring place whatever the output stream and the
+packets do.
 
 Tracker
 ~~~~~~~
@@ -292,9 +307,9 @@ it stood before this edge (``N``, ``age_in``, ``raw_in``, ``period_in``,
 
 The update of an output event at edge E takes effect at edge E + 64. There
 the frame starts from it, ``P``, ``S_last`` and the mute counter take their
-new values, STATUS.locked and STATUS.muted change, and the restarts of step 9
-act, using ``raw_in`` and ``raw_out`` as they stand then. Where an input event
-falls on edge E + 64, the restart acts after that event's update.
+new values, STATUS.locked, STATUS.muted and RATIO change, and the restarts of
+step 9 act, using ``raw_in`` and ``raw_out`` as they stand then. Where an
+input event falls on edge E + 64, the restart acts after that event's update.
 
 The first held sample of the frame lies at ``P`` and held sample i (0 to 3)
 at ``P + i * S``, modulo 2^40. A frame is muted when the mute counter is not
@@ -309,9 +324,10 @@ Frames
 
 An output event starts a frame when ``run`` is set at that edge. The frame
 uses that event's tracker update. If a frame is still busy, one start is held
-pending and runs as soon as the busy frame ends; a further event while one
-is pending is dropped and sets ``overrun``. The tracker updates on every
-output event, whether a frame starts or not.
+pending and runs as soon as the busy frame ends. The start of an output event
+at edge E is decided at E + 64, when its update takes effect. It is dropped,
+and sets ``overrun``, if a start is still pending then. The tracker updates
+on every output event, whether a frame starts or not.
 
 Frames are numbered j = 0, 1, 2 and so on from the reset. Frame j makes four
 held samples ``y_c[4 j + i]`` for each channel c and one output sample
@@ -345,21 +361,28 @@ Output order. Frame j gives its eight samples in channel order 0, 4, 1, 5,
 2, 6, 3, 7, all eight of one frame before any of the next. A muted frame
 gives eight zero samples in the same order.
 
-The ring reads of a frame use the samples written before its output event.
-A sample accepted after that event with an index that the frame reads
+A frame uses every sample accepted at least 256 edges before its output
+event. A sample accepted later than that with an index that the frame reads
 makes the frame's result free, which cannot happen while samples arrive
 within their own input frame and the lag is at least 8.
 
 Frame timing and the output FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``out_ready`` high, the last of a frame's eight samples leaves at most
-700 edges after the rising edge of ``fs_out`` that started it was first
-sampled high. The output FIFO holds 16 samples. At the start of a frame, if
-fewer than 8 places are free, the frame runs and updates both histories but
-its eight results are discarded together and ``overflow`` is set. Samples
-therefore always leave in whole frames, and channels stay aligned after any
-stall. Replies have their own two-word buffer and never take sample places.
+With ``out_ready`` high, the last of the eight samples of a frame that was
+not held pending leaves at most 700 edges after the rising edge of ``fs_out``
+that started it was first sampled high. The output FIFO holds 16 samples
+behind the output register, and a sample in the output register takes none
+of its places. At the start of a frame, if fewer than 8 places are free, the
+frame runs and updates both histories but its eight results are discarded
+together and ``overflow`` is set. For example, a frame that starts with 9
+samples waiting, one of them stalled in the output register, finds 8 places
+free and is kept. With 10 waiting it is discarded. Samples therefore always
+leave in whole frames, and channels stay aligned after any stall. Replies
+have their own two-word buffer and never take sample places. When replies
+back up behind a stalled sink, the packet that waits for a reply place holds
+up only the packets behind it, and ``in_ready`` falls once the packet FIFO
+is full.
 
 The timing of a frame's samples is exact to the edge when the output FIFO is
 empty as the frame starts and, until the frame's last sample has left, no
@@ -392,10 +415,11 @@ after the same sample of the busy frame.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A frame counts as busy from the output event that starts it, 64 edges
-before its update takes effect. Clearing ``run`` lets the busy frame and a
-pending one finish, and ``stopped`` is then set. Setting ``run`` clears ``stopped`` at once. A table packet is
-refused while ``stopped`` is clear, for example when ``run`` has just been
-cleared and a frame is still busy.
+before its update takes effect, until 551 edges after it starts. Clearing
+``run`` lets the busy frame and a pending one finish, and ``stopped`` is then
+set. Setting ``run`` clears ``stopped`` at once. A table packet is refused
+while ``stopped`` is clear, for example when ``run`` has just been cleared
+and a frame is still busy.
 
 Test mode
 ~~~~~~~~~

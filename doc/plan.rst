@@ -77,7 +77,7 @@ Units
 ================= ======================== ================================================================
 unit              instance                 function
 ================= ======================== ================================================================
-``in_port``       ``u_in_port``            input handshake, tag decode, ring index, 16-word input FIFO
+``in_port``       ``u_in_port``            input handshake, tag decode, ring index, sample and packet FIFOs
 ``cfg_regs``      ``u_cfg``                registers, packets, table writes, replies
 ``ratio_tracker`` ``u_ratio``              synchronizers, periods, ratio divider, phase loop, lock and mute
 ``sequencer``     ``u_seq``                frame starts, rounds, tap counters, addresses, history clear
@@ -142,12 +142,39 @@ Ports
 
 The input stream carries eight samples per input frame, which at 192 kHz is
 1.5 million words a second, about 1% of the cycles. Configuration traffic is
-one word a cycle at most, and a full table load (2,304 words) takes about
-2,400 cycles. The output carries eight samples per output frame plus replies.
-Every port is driven straight from a register or goes straight into one, and
-``in_valid`` and ``out_ready`` drive the load enables of the handshake
-registers. With 3.3 ns outside, 7.30 - 3.3 - 0.22 = 3.78 ns remain inside for
-the input stream, and 4.18 ns for the output stream.
+one word a cycle at most, and a full table load (2,178 words with its two
+TABLE_ADDR) takes about 2,180 cycles. The output carries eight samples per
+output frame plus replies. Every port is driven straight from a register or
+goes straight into one, and ``in_valid`` and ``out_ready`` drive the load
+enables of the handshake registers. With 3.3 ns outside,
+7.30 - 3.3 - 0.22 = 3.78 ns remain inside for the input stream, and 4.18 ns
+for the output stream.
+
+Sample writes
+~~~~~~~~~~~~~
+
+Behind its capture register the input port keeps samples and packets in
+separate FIFOs, 16 samples as 15 rows and a head register and 4 packets as 3
+rows and a head register. A REG_READ or a refused word waits while the reply
+register of ``cfg_regs`` is full, which happens when ``out_ready`` is low and
+the output port's reply buffer cannot drain. Such a packet holds up only the
+packets behind it and never a sample. ``in_ready`` is registered and stays
+high only while both FIFOs can take the word captured at this edge and one
+more. A lone packet is processed at the third edge after its accept (capture,
+row, head), and packets are processed in order, at most one per edge.
+
+A sample accepted at edge A is captured there, enters a row at A + 1 and
+reaches the head at A + 2 at the earliest. It is written in a cycle without a
+history read, and with up to 15 samples ahead of it it needs 16 such cycles.
+History reads come in rounds of 128 cycles with 8 idle cycles between them.
+Between the last read of a frame and the first read of a pending one there
+are at least 15 idle cycles, because the frame is busy for 551 edges and its
+reads span 4 x 128 + 3 x 8 = 536. So the sixteenth write slot comes no later
+than A + 3 + 128 + 8 + 128 + 7 = A + 274, and the macro holds the sample from
+edge A + 276. The first read of a frame whose output event is at edge E
+comes no earlier than its update at E + 64, so a sample accepted at E - 212
+or earlier is read by the frame. The interface specification rounds this to
+256 edges before the output event.
 
 SRAM read
 ~~~~~~~~~

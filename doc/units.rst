@@ -69,6 +69,10 @@ reply_word       u_cfg      u_out_port                     32   the reply
 reply_ready      u_out_port u_cfg                          1    the reply is taken at this edge
 ================ ========== ============================== ==== =============================================================
 
+``sample_valid`` and ``packet_valid`` come from the head registers of the
+input port's two FIFOs, one for samples and one for packets, so a packet
+held by a low ``packet_ready`` does not delay the samples.
+
 ``update_valid`` is high exactly 64 cycles after ``out_event`` (the update
 of an output event at edge E takes effect at edge E + 64), and no second
 ``out_event`` comes in between. The sequencer records
