@@ -154,7 +154,9 @@ utl::info FLW 972 "$count SRAM pins buffered."
 # are estimated from placement. Without that they would have no wire at all (EST-0027).
 est::set_parasitics_src placement
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup_margin [expr {$setup_margin + 0.03}] -hold_margin 0.08 -sequence $::env(ECO_SEQUENCE) -verbose
+# Unlike the tree's and the global route's repair, this one keeps rebuffering. Without it each
+# round put one more buf_1 in series where repair_design split a net across the middle macros.
+repair_timing -setup_margin [expr {$setup_margin + 0.03}] -hold_margin 0.08 -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

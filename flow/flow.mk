@@ -46,7 +46,6 @@ FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 SUPPLY_SOURCES = signoff/asrc.supply.toml
 FILL_CELLS = $(shell sed -n "s/^export FILL_CELLS = //p" $(FLOW_CONFIG))
 PLACE_DENSITY = $(shell sed -n "s/^export PLACE_DENSITY = //p" $(FLOW_CONFIG))
-SETUP_MOVE_SEQUENCE = $(shell sed -n "s/^export SETUP_MOVE_SEQUENCE = //p" $(FLOW_CONFIG))
 
 # Content stamps
 # The second argument is the config.mk heading where the stage's settings end.
@@ -185,7 +184,7 @@ $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.done FORCE
 # that sign-off gives every check a figure.
 ECO_ROUNDS ?= 3
 ECO_RUN = ECO_SLOW_LIBS="$(FLOW_SLOW_LIBS)" ECO_FAST_LIBS="$(FLOW_FAST_LIBS)" ECO_WORK=$(FLOW_WORK)/eco \
-	ECO_SDC=flow/asrc_flow.sdc FILL_CELLS="$(FILL_CELLS)" ECO_SEQUENCE=$(SETUP_MOVE_SEQUENCE) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl
+	ECO_SDC=flow/asrc_flow.sdc FILL_CELLS="$(FILL_CELLS)" openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum
 	rm -rf $(FLOW_WORK)/eco $(FLOW_LOGS)/5_4_eco_* && mkdir -p $(FLOW_WORK)/eco
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/eco/round_0.odb
