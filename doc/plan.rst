@@ -207,13 +207,12 @@ scan twin, so the core is (555,568 + 702,753) / 0.52 = 2.42 mm2. Rounded to
 whole rows and sites it is frozen at 3114.72 x 778.68 um, which is 51.9% by
 that count and 52.2% in the floorplan database, where every tie load has a
 tie cell of its own. The die is the size that the chip
-places, so it is 4:1 as well. The two x margins together are four times
-the two y margins, and each margin is a whole number of 0.42 um tracks in
-y and of 0.48 um sites in x, so the rows stay on the routing grid. The x
-margins are 13.44 um each. The floorplan tool starts the core on a whole row
-counted from the die origin, so the y margins are 3.78 um south and 2.94 um
-north (6.72 um together, a quarter of 26.88 um). The die is then 3141.60 x
-785.40 um, exactly 4:1 (2,467,413 um2). A macro is 784 um wide, so three fit
+places, and it was frozen with the core at 3134.88 x 801.36 um
+(2,512,168 um2). Its margins are 10.08 um (21 sites) east and west and
+11.34 um (three rows, 27 tracks) north and south, so the rows and tracks
+start on the core edge. The core is 4:1, but the die is 3.912:1, because
+the receiver bank and the output port block fix the block's height, and
+the die therefore misses the outline's 4:1 by 0.088 (signoff/pending). A macro is 784 um wide, so three fit
 across the core, and the block is arranged as three columns.
 
 ::
@@ -363,8 +362,11 @@ Spare cells
 
 A functional fix after tape-out is cheapest when it changes only metal
 masks, so the layout carries spare gates and registers spread over its
-area, with inputs tied and outputs open. They were added in release 1.3 by
-an ECO on release 1.2's routed layout, which moved no cell.
+area, with inputs tied and outputs open. The plan below was applied to
+release 1.2's routed layout by the spare-cell ECO, which moved no cell, in a
+development run (run record Spare cells). No release carries the spares: the
+present layout has a new die and netlist, and the ECO has not been run on
+it.
 
 The mix of one island takes the cells that the design already uses, so a
 fix is drawn from the netlist's own vocabulary:
