@@ -153,12 +153,52 @@ utl::info FLW 972 "$count SRAM pins buffered."
 # Untouched nets keep their extracted parasitics, and nets that the repair makes or changes
 # are estimated from placement. Without that they would have no wire at all (EST-0027).
 est::set_parasitics_src placement
+
+# Antenna diodes are loads to OpenSTA but not to sign-off's fanout count. Repair would give a
+# net of eight gates and a diode one more buffer stage, which cost over 1 ns on the nets that
+# cross the middle macros, so such diodes leave their nets for the repair and rejoin after it.
+set lifted_diodes {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set gates 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend diodes $iterm
+        } else {
+            incr gates
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr gates }
+    }
+    if {$gates <= 8 && $gates + [llength $diodes] > 8} {
+        foreach iterm $diodes {
+            lappend lifted_diodes [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+utl::info FLW 973 "[llength $lifted_diodes] antenna diodes off their nets for the repair."
+
 repair_design -slew_margin 15 -cap_margin 15
 # Unlike the tree's and the global route's repair, this one keeps rebuffering. Without it each
 # round put one more buf_1 in series where repair_design split a net across the middle macros.
 repair_timing -setup_margin [expr {$setup_margin + 0.03}] -hold_margin 0.08 -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# A diode whose net the repair removed goes with it
+foreach entry $lifted_diodes {
+    lassign $entry iterm name
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        odb::dbInst_destroy [$iterm getInst]
+    } else {
+        $iterm connect $net
+    }
+}
 
 # Only new and resized cells move: the others stay locked while they are legalized.
 set locked {}
