@@ -367,15 +367,14 @@ signoff: $(FLOW_STAMPS)/final.done
 # Release run
 # Every stage from an empty build folder, sign-off with --release and the own checks, then the
 # hand-off views and their checks. Each step runs even when an earlier one failed, so that the
-# record has every verdict, and the stamps' times give the time of each stage. A layout whose
-# figures moved is released with RELEASE_SIGNOFF_FLAGS="--release --record", which writes
-# runs/signoff.csv afresh.
-RELEASE_SIGNOFF_FLAGS ?= --release
+# record has every verdict, and the stamps' times give the time of each stage. Sign-off
+# refuses --record together with --release, so a layout whose figures moved is first signed
+# off with SIGNOFF_FLAGS=--record and runs/signoff.csv committed.
 release:
 	@test ! -e $(FLOW_STAMPS)/synth.sum || { echo "FAIL: a release starts from an empty build folder"; exit 1; }
 	mkdir -p $(FLOW_STAMPS) && date +'start %F %T' | tee $(FLOW_STAMPS)/release.times
 	status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	date +'signoff %F %T' >> $(FLOW_STAMPS)/release.times; \
 	$(MAKE) --no-print-directory views || status=1; \
 	date +'views %F %T' >> $(FLOW_STAMPS)/release.times; \

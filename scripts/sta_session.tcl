@@ -18,11 +18,10 @@ set database [setting OWN_ODB build/asrc/results/6_final.odb]
 set sdc [setting OWN_SDC flow/asrc_func.sdc]
 
 # Liberty of the corner
-# The flow and the sign-off timing read the platform's copies, not the kit's
-# newer ones, so the figures here use them too. OWN_CELL_LIBERTY names another folder
-# for the standard cells only.
+# The standard cells are the kit's copy, as in the flow and the sign-off timing, unless
+# OWN_CELL_LIBERTY names another folder. The SRAM views are the platform's.
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set cells [setting OWN_CELL_LIBERTY $kit]
+set cells [setting OWN_CELL_LIBERTY $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib]
 switch $corner {
     slow { set conditions {1p08V_125C 1p08V_125C} }
     fast { set conditions {1p32V_m40C 1p32V_m55C} }
