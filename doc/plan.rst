@@ -256,14 +256,16 @@ channel regions are the channels less their mouths.
 ======== ========================================= =============== ===========
 region   cells                                     size, um        units' fill
 ======== ========================================= =============== ===========
-lane0    ``u_lane0``                               784.32 x 498.96 34.9%
-lane1    ``u_lane1``                               784.32 x 498.96 34.9%
-in_port  ``u_in_port``                             340.32 x 366.66 50.5%
-out_port ``u_out_port``, ``u_cfg``                 340.32 x 306.18 50.5%
-ratio    ``u_ratio``                               340.80 x 347.76 50.4%
-coef     ``u_coef`` but its decimation table       704.16 x 132.30 50.5%
-seq      ``u_seq``, ``u_hist``, decimation table   704.16 x 132.30 49.9%
+lane0    ``u_lane0``                               784.32 x 498.96 33.7%
+lane1    ``u_lane1``                               784.32 x 498.96 33.7%
+in_port  ``u_in_port``                             340.32 x 389.34 50.1%
+out_port ``u_out_port``, ``u_cfg``                 340.32 x 302.40 50.3%
+ratio    ``u_ratio``                               340.80 x 343.98 50.1%
+coef     ``u_coef`` but its decimation table       704.16 x 132.30 47.1%
+seq      ``u_seq``, ``u_hist``, decimation table   704.16 x 132.30 47.6%
 ======== ========================================= =============== ===========
+
+The figures are those of the floorplan of run outline 2.
 
 The decimation table's macro (``u_coef/u_ram_dec``) faces the lower channel,
 while the rest of ``u_coef`` works in the upper one. Its registers

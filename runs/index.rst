@@ -133,6 +133,33 @@ spare cells     31bb3dc clean         final      --        --        --        -
                 checkout from release
                 1.2's build, same
                 databases
+outline 1       fc5bca7 with the      place      -3.368    -114.6    -0.529    --       --         --                   4 min
+                frozen die and the
+                kit's Liberty
+outline 1       new input port, whole place      -0.096    -0.404    -0.522    --       --         --                   4 min
+                cells in their
+                regions
+outline 1       same                  cts        -1.246    --        +0.056    --       --         --                   3 min
+outline 1       same                  grt        -0.135    --        +0.062    0        --         --                   3 min
+outline 1       no rebuffering in the cts        +0.003    0         +0.056    --       --         --                   3 min
+                tree's and global
+                route's repair
+outline 1       same                  grt        -0.078    -0.361    +0.054    0        --         --                   3 min
+outline 2       20cf34e, clean        place      -0.096    -0.404    -0.522    --       --         --                   3 min
+                checkout
+outline 2       same                  cts        +0.003    0         +0.056    --       --         --                   2 min
+outline 2       same                  grt        -0.078    -0.361    +0.054    0        --         --                   3 min
+outline 2       same                  route      --        --        --        --       0 router   --                   17 min
+outline 2       same, ECO without     eco        -1.399    --        +0.073    --       0 router   --                   stopped
+                rebuffering, two
+                rounds
+outline 2       179f62b, ECO with     eco        -1.098    --        +0.076    --       0 router   --                   stopped
+                rebuffering, one
+                round
+outline 2       b5fadbd, diodes off   eco        -0.125    --        +0.080    --       0 router   --                   38 min
+                their nets, three
+                rounds
+outline 2       same, --record        sign-off   -0.116    -0.124    +0.077    0        0          678,399 (56.9%)      22 min
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -179,6 +206,10 @@ Records:
   whole and the round that routes such nets again, the own checks that
   needed to know about spares, the ECO's size against its goals and the
   figures against release 1.2.
+- Frozen outline and input port: the input port's fault and its mend, the
+  die back at the frozen outline, the trial run's hole in the ratio region
+  and rebuffered side paths, the ECO's tries on the new layout and the
+  sign-off that missed setup and capacitance.
 
 The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):

@@ -3,19 +3,19 @@ asrc,bench_frame_cycles,618
 asrc,bench_lost_samples,0
 asrc,bench_mismatches,0
 asrc,bench_workload_cycles,44864
-asrc,cell_area_um2,670493
+asrc,cell_area_um2,678399
 asrc,core_area_um2,2.42537e+06
-asrc,die_area_um2,2.46741e+06
-asrc,excepted_endpoints,16
+asrc,die_area_um2,2.51217e+06
+asrc,excepted_endpoints,8
 asrc,exceptions,7
-asrc,hold_slack_ns,0.092725
+asrc,hold_slack_ns,0.077439
 asrc,max_delays_ns,7.3
 asrc,period_ns,7.3
-asrc,power_mw,59.3107
-asrc,setup_slack_ns,0.264916
-asrc,synth_cells,33279
-asrc,timed_endpoints,23470
-asrc,wire_length_um,2.14853e+06
+asrc,power_mw,60.5832
+asrc,setup_slack_ns,-0.11622
+asrc,synth_cells,33365
+asrc,timed_endpoints,23759
+asrc,wire_length_um,2.18004e+06
 asrc_lib,bench_frame_cycles,618
 asrc_lib,bench_lost_samples,0
 asrc_lib,bench_mismatches,0
