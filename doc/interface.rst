@@ -236,7 +236,12 @@ becomes the sample's index plus one.
 So in steady operation a channel's samples fill consecutive ring places,
 even when the detected ``fs_in`` edge moves by a cycle against the words or a
 stall holds a word across an edge. A sample normally belongs to the input
-frame in which it is accepted, and its index equals that frame's count.
+frame in which it is accepted, and its index equals that frame's count or
+one less. It is one less from the first sample on when that sample comes
+while ``N`` is 1, and after a frame in which the channel sent no sample,
+until the channel realigns. For example, a channel whose first sample after
+a reset comes in the frame of count 1 writes index 0, and the samples of
+input frame ``N`` go to index ``N - 1`` from then on.
 
 An accepted sample reaches its ring place whatever the output stream and the
 packets do.
@@ -295,8 +300,9 @@ it stood before this edge (``N``, ``age_in``, ``raw_in``, ``period_in``,
    are the position and step of the previous update (both 0 after reset).
 6. Error ``e = Pm - Pp`` modulo 2^40, taken as a signed number.
 7. The update is unlocked when ``fs_in`` is missing, when ``seen_in`` or
-   ``seen_out`` is below 2, or when ``|e| >= 4 * 2^32`` (4 input periods).
-   Otherwise it is locked.
+   ``seen_out`` is below 2, when ``e >= 4 * 2^32`` (the measured position 4
+   input periods or more past the prediction) or when ``e <= -2 * 2^32``
+   (2 input periods or more behind it). Otherwise it is locked.
 8. Locked: ``P = Pp + (e >> 4)``, an arithmetic shift, and a non-zero mute
    counter counts down by one. Unlocked: ``P = Pm`` and the mute counter
    becomes 8. Either way ``S_last = S``.
@@ -363,8 +369,26 @@ gives eight zero samples in the same order.
 
 A frame uses every sample accepted at least 256 edges before its output
 event. A sample accepted later than that with an index that the frame reads
-makes the frame's result free, which cannot happen while samples arrive
-within their own input frame and the lag is at least 8.
+makes the frame's result free. That cannot happen while both rates lie
+between 32 and 192 kHz, every sample is accepted within its own input frame
+and the lag is at least 8, whether the channel's index equals the frame
+count or is one less. Above 192 kHz at the input it needs a lag of at least
+11.
+
+The bound comes from the lock window. A locked update with
+``e > -2 * 2^32`` puts ``P`` less than 1.875 input periods (15/16 of 2)
+ahead of ``Pm``, and an unlocked one puts it at ``Pm``. The newest held
+sample lies ``3 S`` further on, at most 4.5 input periods at a ratio of 6.
+At D = 8 the newest tap is then at most ``N - 2.625 + q``, which is index
+``N - 2`` when q is 0.625 or more and ``N - 3`` or older otherwise. For a
+channel one place behind, index ``N - 2`` holds the samples accepted before
+the input event that set the count to ``N``, at least 0.625 input periods
+(446 edges at 192 kHz) before the output event, and index ``N - 3`` holds
+samples at least one input period old. A channel in step reads places one
+input period older still. Above 192 kHz the ratio reaches 8, so ``3 S``
+reaches 6, and input events can come 128 edges apart, where 256 edges are 2
+input periods. The lag must then cover 1.875 + 6 + 1 + 2 = 10.875 input
+periods, which needs 11.
 
 Frame timing and the output FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

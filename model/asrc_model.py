@@ -21,6 +21,8 @@ SAMPLE_LEAD = 256
 POSITION_MASK = (1 << 40) - 1
 POSITION_SIGN = 1 << 39
 PERIOD_UNIT = 1 << 32
+LOCK_AHEAD = 2 * PERIOD_UNIT
+LOCK_BEHIND = 4 * PERIOD_UNIT
 AGE_LIMIT = 65535
 RATIO_LIMIT = (1 << 35) - 1
 PHASE_LIMIT = (1 << 20) - 1
@@ -198,7 +200,7 @@ class Tracker:
             error -= 1 << 40
 
         both_seen = self.seen_in == 2 and self.seen_out == 2
-        locked = both_seen and not missing_in and abs(error) < 4 * PERIOD_UNIT
+        locked = both_seen and not missing_in and -LOCK_AHEAD < error < LOCK_BEHIND
         if locked:
             position = (predicted + (error >> 4)) & POSITION_MASK
             mute = self.mute - 1 if self.mute else 0

@@ -477,8 +477,10 @@ module ratio_tracker (
     end
 
     // Fourth stage, lock decision and low half of the new position
-    // The error is locked inside the open interval of plus and minus four
-    // input periods, so exactly -2^34 counts as unlocked.
+    // The error is locked inside the open interval from -2 to +4 input
+    // periods. A negative error puts the position ahead of the measurement,
+    // and at LAG 8 a lead of 2 periods or more could bring the newest tap to a
+    // ring place that is still being written, so that side is narrower.
     logic        decide_stage;
     logic        decide_enable;
     logic        decide_clock;
@@ -499,7 +501,7 @@ module ratio_tracker (
     assign decide_stage = cycle_q == CYCLE_LOW + 7'd3;
     assign decide_enable = decide_stage | reset_local;
 
-    assign error_small = (error[39:34] == 6'd0) | ((error[39:34] == 6'h3F) & (error[33:0] != 34'd0));
+    assign error_small = (error[39:34] == 6'd0) | ((error[39:33] == 7'h7F) & (error[32:0] != 33'd0));
     assign seen_both = (snap_seen_q == 2'd2) & (seen_out_q == 2'd2);
     assign missing_in = (snap_seen_q == 2'd2) & ({1'b0, snap_age_q} > {snap_period_q[23:8], 1'b0});
     assign locked_next = ~missing_in & seen_both & error_small;

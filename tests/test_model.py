@@ -267,6 +267,107 @@ def test_tracker_restart_on_error():
     assert tracker.period_in == 995 * 256 and tracker.period_out == 993 * 256
 
 
+def test_tracker_lock_window():
+    """Errors from just above -2 to just below +4 input periods lock."""
+
+    def error_of(shift):
+        tracker = model.Tracker(0)
+        for k in range(48):
+            tracker.input_event(100 + 1000 * k)
+            if k % 6 == 5:
+                tracker.apply(tracker.output_event(600 + 1000 * k, lag=8))
+        assert tracker.locked
+        last = 600 + 1000 * 53 + shift
+        for k in range(48, 60):
+            if 100 + 1000 * k < last:
+                tracker.input_event(100 + 1000 * k)
+        return tracker.output_event(last, lag=8)
+
+    for shift, locked in ((-1900, True), (-2100, False), (3900, True), (4100, False)):
+        update = error_of(shift)
+        assert update.locked == locked, (shift, update.error / model.PERIOD_UNIT)
+        assert update.restart == (not locked)
+
+
+# age of the newest ring place that a frame reads, tracker alone
+
+RATES = (32000, 44100, 48000, 88200, 96000, 176400, 192000)
+STEPS = [(low, high) for low in RATES for high in RATES if low != high]
+
+
+def newest_place_ages(rates_in, rates_out, offset, lag, length=150_000):
+    """Least age in edges, at the output event, of the newest place that any frame reads.
+
+    Each rate holds for length cycles. A channel in step writes the samples of
+    input frame n to index n, a channel one place behind to index n - 1, and
+    the last sample of a frame is accepted 5 edges before the next input event.
+    Returns the ages for (in step, one place behind).
+    """
+    def train(first, rates):
+        found = []
+        for rate in rates:
+            found += edges(first, first + length, Fraction(CLOCK_HZ, rate))
+            first = found[-1] + int(Fraction(CLOCK_HZ, rate))
+        return found
+
+    inputs = train(1000, rates_in)
+    outputs = train(1000 + offset, rates_out)
+    events = sorted([(e, 1) for e in inputs] + [(e, 0) for e in outputs])
+    tracker = model.Tracker(0)
+    pending = []
+    count = 0
+    least = [1 << 30, 1 << 30]
+    for edge, is_input in events:
+        while pending and pending[0].edge + model.UPDATE_DELAY <= edge:
+            tracker.apply(pending.pop(0))
+        if is_input:
+            tracker.input_event(edge)
+            count += 1
+            continue
+        update = tracker.output_event(edge, lag)
+        pending.append(update)
+        newest = ((update.position + 3 * update.step) & model.POSITION_MASK) >> 32
+        ahead = (newest - count + 128) % 256 - 128
+        for behind in (0, 1):
+            frame = count + ahead + behind
+            if frame < 1:
+                continue
+            closing = inputs[frame] - 5 if frame < len(inputs) else edge
+            least[behind] = min(least[behind], edge - closing)
+    return least
+
+
+def rate_steps(lag, rates_in, rates_out=(), phases=3, seed=11):
+    """Steps of fs_out at each input rate and steps of fs_in at each output rate."""
+    rng = random.Random(seed)
+    plans = [((rate, rate), step) for rate in rates_in for step in STEPS]
+    plans += [(step, (rate, rate)) for rate in rates_out for step in STEPS]
+    least = [1 << 30, 1 << 30]
+    for plan in plans:
+        for _ in range(phases):
+            ages = newest_place_ages(*plan, rng.randrange(5000), lag)
+            least = [min(a, b) for a, b in zip(least, ages)]
+    return least
+
+
+def test_newest_place_settled_after_rate_steps():
+    in_step, behind = rate_steps(8, (192000, 176400, 96000), (32000, 48000, 192000))
+    assert min(in_step, behind) >= model.SAMPLE_LEAD, (in_step, behind)
+
+
+def test_newest_place_early_with_wide_window(monkeypatch):
+    monkeypatch.setattr(model, "LOCK_AHEAD", model.LOCK_BEHIND)
+    in_step, behind = rate_steps(8, (192000,))
+    assert behind < model.SAMPLE_LEAD and in_step < model.SAMPLE_LEAD, (in_step, behind)
+
+
+def test_newest_place_above_rated_input():
+    in_step, behind = rate_steps(11, (256000, 535000, 1070000), phases=1)
+    assert min(in_step, behind) >= model.SAMPLE_LEAD, (in_step, behind)
+    _, behind = rate_steps(10, (1070000,), phases=1)
+    assert behind < model.SAMPLE_LEAD
+
+
 # a sine through the whole converter
 
 @pytest.mark.parametrize("rate_in", [48000, 44100])

@@ -1102,18 +1102,19 @@ def run_track_events(tables):
     step_down = run.train("in", step_up, step_up + 24000, period_of(192000))
     last = run.train("in", step_down, step_down + 40000, period_of(32000))
     run.train("out", end, last, out_period)
-
     run.samples(enabled, last)
-    run.finish(last)
+
+    # A second segment steps fs_out up while the lag is 8
+    lead_check = lead_step_segment(run, last + FRAME_LATENCY + 200)
 
     def check(converter):
-        updates = converter.segments[-1].updates
+        updates = converter.segments[1].updates
         notes = []
         found = [u for u in updates if u.edge == missing + 60]
         if not found or not found[0].missing_in or abs(found[0].error) < 4 * model.PERIOD_UNIT:
             raise GenerationError("track_events: no large error at the first missing fs_in")
         raw = missing + 60 - previous
-        replies = converter.segments[-1].replies
+        replies = converter.segments[1].replies
         periods = [w & 0xFFFF for w in replies
                    if w >> 24 == model.TAG_READ_REPLY and (w >> 16) & 0xFF == model.PERIOD_OUT]
         if not periods or abs(periods[0] - raw) < 16:
@@ -1151,8 +1152,92 @@ def run_track_events(tables):
                          f"({found[0]} updates, peak error {peak / model.PERIOD_UNIT:.2f} "
                          f"periods), {found[1]} muted, relocked at frame {number[relocked]}, "
                          f"{len(ahead)} frames with data before and {len(behind)} after")
+        notes.append(lead_check(converter))
         return "; ".join(notes)
     return run, check
+
+
+# fs_out starts this many cycles after fs_in in the fs_out step segment, which
+# puts the third output event after the step about 520 edges after an input
+# event (q = 0.73)
+LEAD_STEP_OFFSET = 1440
+
+
+def lead_step_segment(run, cycle):
+    """Reset at cycle, then fs_out steps from 32 to 42 kHz at LAG 8 with 192 kHz in; returns the check.
+
+    Every channel sends its first sample in the input frame of count 1, so it
+    writes one place below the frame count from then on. The eight samples of
+    an input frame come on consecutive edges that end 5 edges before the next
+    input event, the latest that still lies inside the frame.
+    """
+    release, _ = start(run, cycle, load=False, lag=8)
+    first = release + CLOSED + 1
+    enabled = enable(run, release + CLOSED + 10)
+    stop = run.train("in", first, first + 200000, period_of(192000))
+    run.train("out", first + LEAD_STEP_OFFSET, stop, period_of(32000))
+
+    # the step comes 12 output frames after the first locked frame that is not muted
+    trial = model.Converter()
+    trial.run_events(run.model_events(0, 70))
+    settled = next(u.edge for u in trial.segments[-1].updates
+                   if u.edge > enabled and u.locked and not u.mute)
+    last_long = out_events_between(run, settled, stop)[12] - SYNC_DELAY
+    run.edges["out"] = [e for e in run.edges["out"] if e[0] <= last_long]
+    status = [model.reg_read(model.STATUS)]
+    run.packets(last_long - 1000, status, before=last_long)
+    end = run.train("out", last_long + 3262, last_long + 3262 * 30, 3262)
+    run.edges["in"] = [e for e in run.edges["in"] if e[0] < end]
+
+    in_events = [e for e in run.events("in") if e > release]
+    for closing in in_events[1:]:
+        for channel in range(model.CHANNELS):
+            run.sample(channel, closing - 12 + channel)
+    if run.frame_count(in_events[1] - 12) != 1:
+        raise GenerationError("track_events, fs_out step: first samples outside frame 1")
+    run.finish(end)
+
+    def check(converter):
+        segment = converter.segments[2]
+        realigned = [edge for edge, _ in converter.realigns if edge > release]
+        if realigned:
+            raise GenerationError(f"track_events, fs_out step: realign at {realigned[0]}")
+        replies = [w & 0xFFFF for w in segment.replies]
+        if len(replies) != 1 or replies[0] & (model.LOCKED | model.MUTED) != model.LOCKED:
+            raise GenerationError(f"track_events, fs_out step: STATUS {replies} before the step")
+        found = episodes(segment.updates, last_long + SYNC_DELAY + 1, end)
+        if not found or found[1] != model.MUTE_FRAMES or not found[2]:
+            raise GenerationError(f"track_events, fs_out step gives {found}")
+        frames = segment.frames
+        unlocked = [u for u in segment.updates
+                    if u.edge > last_long + SYNC_DELAY and not u.locked]
+        relocked = next(u.edge for u in segment.updates
+                        if u.edge > unlocked[-1].edge and u.locked and not u.mute)
+        ahead = nonzero(f for f in frames if f.event_edge < unlocked[0].edge)
+        behind = nonzero(f for f in frames if f.event_edge >= relocked)
+        if len(ahead) < 4 or len(behind) < 4:
+            raise GenerationError(f"track_events, fs_out step: {len(ahead)} frames with data "
+                                  f"before and {len(behind)} after")
+        steps = sum(1 for u in segment.updates
+                    if last_long + SYNC_DELAY < u.edge <= unlocked[0].edge)
+
+        # With the lock window of plus and minus four periods the same input
+        # must read a ring place that is still being written
+        saved = model.LOCK_AHEAD
+        model.LOCK_AHEAD = model.LOCK_BEHIND
+        try:
+            wide = model.Converter()
+            wide.run_events(run.model_events(0, 70))
+        finally:
+            model.LOCK_AHEAD = saved
+        early = [w for w in wide.warnings if "frame reads a ring place" in w]
+        if not early:
+            raise GenerationError("track_events, fs_out step: no early ring place under a wider window")
+        return (f"fs_out step 32 to 42 kHz: unlocked at update {steps} after the step "
+                f"(error {unlocked[0].error / model.PERIOD_UNIT:.2f} periods), {found[1]} muted, "
+                f"{len(ahead)} frames with data before and {len(behind)} after; "
+                f"with a window of 4 periods: {early[0]}")
+    return check
 
 
 class ZeroedNeighbour(model.Converter):
