@@ -11,8 +11,9 @@ only the requirements, the plan and the interface specification. Rows Q come
 from the sign-off run of closure 1, and rows R from a review of the changes
 that followed (the decimation table's region and the fill designed for
 timing), made with the plan, the interface specification and the changed
-scripts, and worked on the closure 1 layout and the new placement. Row T1
-is a fault of the input port found after these reviews. Each row gives the
+scripts, and worked on the closure 1 layout and the new placement. Rows T1
+and T2 are faults of the input port and of the tracker found after these
+reviews. Each row gives the
 failing case, its severity, the fix and the bench run or flow result that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -285,3 +286,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Five REG_READs during a 13,000-edge sink stall at LAG 8 fill the reply places, and the fifth waits at the head of the input FIFO that samples and packets share. The samples behind it reach the ring only after the stall, and the next frames use old ring contents.
      - Separate sample and packet FIFOs in the input port. The specification states that a frame uses every sample accepted 256 edges before its output event.
      - ``overflow``, its second segment
+   * - T2
+     - serious
+     - At LAG 8 and 192 kHz in, ``fs_out`` steps from 32 to 42 kHz and the tracker stays locked with errors down to -3.52 input periods. The position then leads the measurement by up to 3.3 periods, the newest tap reaches index N - 1, and a channel that writes one place below the frame count has the input frame that is still arriving there (accepted 178 edges after the output event).
+     - An update is locked only for errors between -2 and +4 input periods, so the position leads by less than 1.875 periods. The specification states the exact condition of the 256-edge rule, with LAG 11 or more above 192 kHz at the input.
+     - ``track_events``, its second segment; model tests of rate steps between the standard rates

@@ -6,20 +6,25 @@ between the receiver bank (north) and the output port block (south), and
 both abut it. This note lists what the chip has to provide and what it gets.
 Behaviour at the ports is in the interface specification.
 
-Where a paragraph names no other run, its figures come from run outline 3
-(run record Wire values fitted to the extraction), timed with the kit's
+Where a paragraph names no other run, its figures come from run lock
+window 2 (run record Tracker lock window), timed with the kit's
 standard-cell Liberty (revision 0.1.4) at every corner, as the flow and
 sign-off use it. That layout signs off (``SIGNOFF PASS asrc``). The views
-to take are those of the release run of commit ``1874887`` (``make
-release`` from a clean clone), whose databases, abstract and models equal
-the development run's byte for byte and whose GDS equals it in strmcmp.
+to take are those of a release run of this layout (``make release`` from a
+clean clone), which the README names.
 
-It replaces releases 1.0 to 1.2, whose die of 3141.60 x 785.40 um lay
-outside the frozen outline. Its die is 3134.88 x 801.36 um, so every pin
-has moved, and the chip must place it from the new abstract. Its input port
-holds samples and packets in FIFOs of their own (interface specification,
-Stream words), so a reply that waits behind a stalled sink no longer holds
-up the samples behind it. It carries no spare cells.
+It replaces the layout of run outline 3 and releases 1.0 to 1.2. Its
+tracker unlocks when the position runs 2 input periods or more ahead of the
+measurement (interface specification, Tracker), so a large upward step of
+``fs_out`` at a high input rate now mutes the output for eight frames where
+the earlier layout could read input samples that were still arriving. Its
+pins are where run outline 3 had them, on the die of 3134.88 x 801.36 um of
+the frozen outline, so an abstract of run outline 3 places the same way,
+but the timing models must be taken again. Releases 1.0 to 1.2 lay on a die
+of 3141.60 x 785.40 um outside that outline. The input port holds samples
+and packets in FIFOs of their own (interface specification, Stream words),
+so a reply that waits behind a stalled sink never holds up the samples
+behind it. The block carries no spare cells.
 
 The chip reads two timing models for each mode and corner:
 
@@ -96,10 +101,10 @@ The block's tree gave:
 ========================================= ================= =================
 figure                                    slow              fast
 ========================================= ================= =================
-insertion delay, model (no derate)        2.169 to 2.560 ns 0.944 to 1.130 ns
-insertion delay to clock pins, derated    2.341 to 2.623 ns 1.045 to 1.162 ns
-insertion delay to the SRAMs, derated     2.470 to 2.573 ns 1.109 to 1.159 ns
-skew over all clock pins, derated         0.282 ns          0.117 ns
+insertion delay, model (no derate)        2.185 to 2.587 ns 0.954 to 1.140 ns
+insertion delay to clock pins, derated    2.359 to 2.630 ns 1.058 to 1.169 ns
+insertion delay to the SRAMs, derated     2.484 to 2.578 ns 1.121 to 1.158 ns
+skew over all clock pins, derated         0.271 ns          0.111 ns
 ========================================= ================= =================
 
 The tree is a trunk from ``clk`` to one tap in each region of the
@@ -109,17 +114,17 @@ floorplan, with the stock tree below the taps. Per region, derated, in ns:
 region                      slow (min to max,  fast (min to max,
                             skew)              skew)
 =========================== ================== ==================
-lane 0 (west column)        2.341-2.537, 0.195 1.048-1.131, 0.084
-west gap column             2.485-2.589, 0.104 1.104-1.156, 0.052
-upper centre channel        2.502-2.565, 0.063 1.103-1.137, 0.033
-lower centre channel        2.466-2.591, 0.125 1.099-1.161, 0.062
-east gap column             2.499-2.623, 0.124 1.108-1.162, 0.054
-lane 1 (east column)        2.341-2.547, 0.207 1.045-1.133, 0.088
-SRAM clock pins             2.470-2.573, 0.103 1.109-1.159, 0.050
+lane 0 (west column)        2.360-2.542, 0.182 1.067-1.142, 0.075
+west gap column             2.431-2.630, 0.200 1.090-1.168, 0.078
+upper centre channel        2.420-2.590, 0.170 1.084-1.163, 0.078
+lower centre channel        2.417-2.586, 0.168 1.087-1.153, 0.066
+east gap column             2.518-2.615, 0.097 1.123-1.169, 0.046
+lane 1 (east column)        2.359-2.562, 0.203 1.058-1.147, 0.088
+SRAM clock pins             2.484-2.578, 0.093 1.121-1.158, 0.037
 =========================== ================== ==================
 
-The means of the six regions lie within 0.075 ns of each other at the slow
-corner and 0.027 ns at the fast one. The chip should balance against the
+The means of the six regions lie within 0.065 ns of each other at the slow
+corner and 0.019 ns at the fast one. The chip should balance against the
 mean of about 2.52 ns (slow) and 1.13 ns (fast). These figures are timed
 with the sign-off run's parasitics.
 
@@ -200,14 +205,14 @@ filled GDS it read:
 layer      die       kit's die range lowest window  kit's window
                                                     range
 ========== ========= =============== ============== ==============
-Activ      35.89%    35% to 55%      35.22%         25% to 65%
-GatPoly    21.84%    at least 15%    18.06%         none
-Metal1     41.13%    35% to 60%      40.04%         25% to 75%
-Metal2     36.72%    35% to 60%      32.38%         25% to 75%
-Metal3     38.05%    35% to 60%      33.93%         25% to 75%
-Metal4     36.72%    35% to 60%      31.25%         25% to 75%
-Metal5     38.27%    35% to 60%      34.92%         25% to 75%
-TopMetal1  35.95%    25% to 70%      33.32%         none
+Activ      35.87%    35% to 55%      35.25%         25% to 65%
+GatPoly    21.84%    at least 15%    18.07%         none
+Metal1     40.96%    35% to 60%      39.69%         25% to 75%
+Metal2     36.60%    35% to 60%      32.28%         25% to 75%
+Metal3     37.98%    35% to 60%      33.77%         25% to 75%
+Metal4     36.54%    35% to 60%      31.09%         25% to 75%
+Metal5     38.41%    35% to 60%      35.53%         25% to 75%
+TopMetal1  36.09%    25% to 70%      32.94%         none
 TopMetal2  0%        the chip's      0%             the chip's
 ========== ========= =============== ============== ==============
 
@@ -227,8 +232,8 @@ without the fill were:
 figure          without fill      with fill as
                 (sign-off)        ground
 =============== ================= =================
-setup, slow     +0.323 ns         +0.286 ns
-hold, fast      +0.075 ns         +0.082 ns
+setup, slow     +0.302 ns         +0.235 ns
+hold, fast      +0.079 ns         +0.081 ns
 =============== ================= =================
 
 Counting the fill as ground slows the capture clock
@@ -237,14 +242,14 @@ than a bound. With fill on the clock nets alone, which is the worst case for
 hold, the layout of run closure 1 lost at most 22 ps of hold.
 
 The sign-off run measures power on the bench's workload with the extracted
-layout at the typical corner, and it read 60.7 mW (20.6 mW of it in the
+layout at the typical corner, and it read 60.8 mW (20.7 mW of it in the
 clock buffers and clock gates and 18.7 mW in the SRAMs). Its static IR drop
 was analysed with sources only at the assumed TopMetal2 crossings, for chip
 straps of one VDD and one VSS every 200 um (VDD at y = 100, 300, 500 and
 700 um, VSS at y = 200, 400 and 600 um of the block), which
 ``flow/supply_sources.py`` writes from the straps of the floorplan. A chip
 grid at least that dense keeps the block's own drop at or below the figure
-of the sign-off run, 0.064% on the worse rail, against a limit of 3% per
+of the sign-off run, 0.071% on the worse rail, against a limit of 3% per
 rail that the chip shares out between its levels.
 
 Hand-off views
@@ -296,16 +301,15 @@ arcs count from the edge at the ``clk`` pin and hold the following:
 
 - The setup and hold arcs of every input include the block's clock tree to
   the capturing register, the data path inside the block and the register's
-  own setup or hold time. For example, ``in_valid`` must be held about
-  1.3 ns after the edge at the pin at the slow corner, because the edge
-  reaches the capturing register about 2.1 ns later.
+  own setup or hold time. For example, a falling ``in_valid`` must be held
+  1.05 ns after the edge at the pin at the slow corner, because the edge
+  takes longer to reach the capturing register than the data does.
 - The input arcs start at the pin. The chip's driver is not in them, since
   the chip times it into the pin's capacitance itself. They are single
   values, written at the slew that an ``sg13g2_buf_4`` gives at each pin on
-  the layout (0.03 to 0.28 ns at the slow corner, the most on the long nets
-  of ``fs_in``, ``fs_out`` and ``test_mode``), so a much slower edge at
-  a pin changes the block's first gate delay by a little that the model does
-  not follow.
+  the layout (0.027 to 0.038 ns at the slow corner, since every input's
+  first buffer sits at its pin), so a much slower edge at a pin changes the
+  block's first gate delay by a little that the model does not follow.
 - The clock-to-output arcs include the tree to the launching register, its
   clock-to-output time and the output buffer. They are tables over the total
   capacitance on the output net, and the block's own wire to the pin is
@@ -315,8 +319,8 @@ arcs count from the edge at the ``clk`` pin and hold the following:
 - The setup model's clock-to-output arcs take the late clock and the hold
   model's the early one. The kit's Liberty gives input pins a range of
   capacitance, and hold paths take its lower bound, so the hold model's
-  arcs are 0.051 to 0.084 ns shorter at the slow corner and 0.030 to
-  0.047 ns at the fast one.
+  arcs are 0.052 to 0.078 ns shorter at the slow corner and 0.032 to
+  0.045 ns at the fast one.
 - The arcs carry neither the clock uncertainty nor the 5% on-chip derate of
   the block's constraints. The chip applies its own to the model as to any
   other cell.
@@ -327,7 +331,7 @@ arcs count from the edge at the ``clk`` pin and hold the following:
   which that mode holds at zero, and the shift models none on ``test_mode``.
   ``fs_in`` and ``fs_out`` have a setup arc from their one-period bound and
   no hold arc, since they are asynchronous. The arc counts the clock tree
-  (-1.65 ns at the slow corner), so it allows more than the block's own
+  (-0.75 to -0.93 ns at the slow corner), so it allows more than the block's own
   bound and should not be timed as a synchronous input. The chip cuts both
   pins as asynchronous and keeps its wire to each within one clock period,
   as the block does from the pin to its synchronizer.
@@ -340,12 +344,12 @@ delays and without derate or uncertainty. The check fails if a model gives
 any synchronous port, in either mode, at either corner, more setup or hold
 slack than flat timing by over 0.010 ns, or if a port has a check on one
 side only. ``fs_in`` and ``fs_out`` are outside that bound, for the reason
-above. On these views no port is optimistic by more than 0.002 ns
-(``rst_n``, hold, slow corner) and none is pessimistic by more than
-0.002 ns (``rst_n``, setup, slow corner). What is left is the wire. A model
-gives each input one lumped capacitance, which the chip's driver sees whole,
-while flat timing lets the wire's resistance shield part of it, and that
-matters most on the long net of ``rst_n``.
+above. On these views no port is optimistic or pessimistic by more than
+0.001 ns. A model gives each input one lumped capacitance, which the chip's
+driver sees whole, while flat timing lets the wire's resistance shield part
+of it. Every input's first buffer therefore sits at its pin. With the buffer
+of ``rst_n`` 540 um inside the die, the layout of run lock window 1 had
+given that pin's hold arc 0.011 ns of optimism.
 
 The checks read the views back and compare them with the final database.
 The abstract is loaded as a macro on the kit's technology LEF in a fresh
@@ -370,12 +374,12 @@ views' parasitics they were:
 ============================= ============================ ============================
 worst slack                   slow                         fast
 ============================= ============================ ============================
-lane 0 accumulate loop, setup 1.011 ns                     4.607 ns
-lane 1 accumulate loop, setup 1.257 ns                     4.701 ns
-lane 0 accumulate loop, hold  0.674 ns                     0.247 ns
-lane 1 accumulate loop, hold  0.673 ns                     0.248 ns
-SRAM read setup, worst macro  0.910 ns (u_coef/u_ram_even) 4.794 ns (u_coef/u_ram_even)
-SRAM read hold, worst macro   4.816 ns (u_lane0/u_dh_even) 1.731 ns (u_lane1/u_dh_odd)
+lane 0 accumulate loop, setup 1.009 ns                     4.622 ns
+lane 1 accumulate loop, setup 1.174 ns                     4.673 ns
+lane 0 accumulate loop, hold  0.666 ns                     0.244 ns
+lane 1 accumulate loop, hold  0.682 ns                     0.250 ns
+SRAM read setup, worst macro  0.904 ns (u_coef/u_ram_even) 4.789 ns (u_coef/u_ram_even)
+SRAM read hold, worst macro   4.826 ns (u_lane0/u_dh_even) 1.732 ns (u_lane1/u_dh_even)
 ============================= ============================ ============================
 
 Each macro's own figures are in the flow's final reports.
@@ -389,23 +393,24 @@ Liberty of the kit. The platform of the flow carries an older copy
 (revision 0.1.3, in ``platforms/ihp-sg13g2/lib``), which releases 1.0 to 1.2
 were built with. The views' Liberty-copies report times the loops, the SRAM
 reads and both modes at both corners with both copies on the same layout and
-parasitics, and fails if either copy misses. On run outline 3 it gave:
+parasitics, and fails if either copy misses. On run lock window 2 it gave:
 
 ================================== ========= =========
 worst slack                        0.1.3     0.1.4
 ================================== ========= =========
-functional setup, slow             0.468 ns  0.320 ns
-functional hold, fast              0.102 ns  0.080 ns
-shift setup, slow                  3.843 ns  3.810 ns
-shift hold, fast                   0.102 ns  0.080 ns
-lane 0 accumulate loop, slow       1.277 ns  1.011 ns
-lane 1 accumulate loop, slow       1.512 ns  1.257 ns
-worst SRAM read, u_coef/u_ram_even 0.942 ns  0.910 ns
+functional setup, slow             0.449 ns  0.300 ns
+functional hold, fast              0.099 ns  0.081 ns
+shift setup, slow                  3.121 ns  3.088 ns
+shift hold, fast                   0.099 ns  0.081 ns
+lane 0 accumulate loop, slow       1.273 ns  1.009 ns
+lane 1 accumulate loop, slow       1.436 ns  1.174 ns
+worst SRAM read, u_coef/u_ram_even 0.935 ns  0.904 ns
 ================================== ========= =========
 
-The worst setup path is the same with both copies, from
-``u_out_port/sample_read_pointer_q[1]`` to ``u_out_port/out_data[6]``, and
-every SRAM read loses 0.029 to 0.033 ns with the newer copy. The layout
+The worst setup path with the older copy runs from ``in_valid`` to
+``u_in_port/in_ready`` (0.335 ns with the newer copy), and with the newer
+copy from ``u_lane1/decim_pair_line[2]`` to ``u_lane1/pair_sum_q[28]``.
+Every SRAM read loses 0.029 to 0.033 ns with the newer copy. The layout
 meets setup and hold with either copy, and the report passes.
 
 Own checks
@@ -442,5 +447,5 @@ to within 0.01%. It takes about 100 s on four threads.
 The figures are read with the kit's Liberty copy, as the flow and the
 sign-off timing use it. The SDC sets no slew limit on clock paths, so there
 is no own check of clock-pin slew. Sign-off holds it to 150 ps at the
-typical corner, and the layout has 68 ps at most at the slow corner (own
+typical corner, and the layout has 75 ps at most at the slow corner (own
 clock report).

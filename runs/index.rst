@@ -176,6 +176,20 @@ outline 3       1874887, clean clone, sign-off   +0.323    0         +0.075    0
                 make release, all
                 stages up to sign-off
 outline 3       same                  views      +0.320    0         +0.080    --       --         679,564 (57.0%)      3 min
+lock window 1   54838e8, from         grt        -0.507    -1.799    +0.053    0        --         --                   3 min
+                synthesis
+lock window 1   same                  route      --        --        --        --       0 router   --                   11 min
+lock window 1   same                  eco        +0.247    --        +0.080    --       0 router   --                   14 min
+lock window 1   same, --record        sign-off   +0.243    0         +0.079    0        0          679,974 (57.0%)      27 min
+lock window 1   same, model check     views      --        --        --        --       --         679,974 (57.0%)      1 min
+                failed (rst_n)
+lock window 2   d45f10a, input        grt        -0.455    -1.629    +0.056    0        --         --                   3 min
+                buffers at their
+                pins, from placement
+lock window 2   same                  route      --        --        --        --       0 router   --                   13 min
+lock window 2   same                  eco        +0.300    --        +0.079    --       0 router   --                   17 min
+lock window 2   same, --record        sign-off   +0.302    0         +0.079    0        0          679,977 (57.0%)      27 min
+lock window 2   same, report fix      views      +0.300    0         +0.081    --       --         679,977 (57.0%)      3 min
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -230,6 +244,10 @@ Records:
   saw the nets across the middle macros at half their load, the fit and its
   check on other routes, run outline 3 from the tree to sign-off, the ECO's
   sizing of drivers left over their limit, and the sign-off that passed.
+- Tracker lock window: the fault at LAG 8 after an upward step of
+  ``fs_out``, its case in the bench, run lock window 1 and its model check
+  that failed on ``rst_n``, the input buffers moved to their pins, and run
+  lock window 2 to sign-off and views.
 
 The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):

@@ -3,19 +3,19 @@ asrc,bench_frame_cycles,618
 asrc,bench_lost_samples,0
 asrc,bench_mismatches,0
 asrc,bench_workload_cycles,44864
-asrc,cell_area_um2,679564
+asrc,cell_area_um2,679977
 asrc,core_area_um2,2.42537e+06
 asrc,die_area_um2,2.51217e+06
 asrc,excepted_endpoints,8
 asrc,exceptions,7
-asrc,hold_slack_ns,0.07461
+asrc,hold_slack_ns,0.079266
 asrc,max_delays_ns,7.3
 asrc,period_ns,7.3
-asrc,power_mw,60.6663
-asrc,setup_slack_ns,0.323372
-asrc,synth_cells,33365
+asrc,power_mw,60.8148
+asrc,setup_slack_ns,0.302153
+asrc,synth_cells,33382
 asrc,timed_endpoints,23759
-asrc,wire_length_um,2.17906e+06
+asrc,wire_length_um,2.18292e+06
 asrc_lib,bench_frame_cycles,618
 asrc_lib,bench_lost_samples,0
 asrc_lib,bench_mismatches,0

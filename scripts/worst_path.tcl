@@ -14,9 +14,18 @@ proc show {label ends} {
 
 show "worst setup path" [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
 
+# Either end can be a port
+proc path_end {name} {
+    set found [get_pins -quiet $name]
+    if {![llength $found]} {
+        set found [get_ports -quiet $name]
+    }
+    return $found
+}
+
 if {[setting OWN_FROM ""] ne ""} {
-    set from [get_pins -quiet $::env(OWN_FROM)]
-    set to [get_pins -quiet $::env(OWN_TO)]
+    set from [path_end $::env(OWN_FROM)]
+    set to [path_end $::env(OWN_TO)]
     if {![llength $from] || ![llength $to]} {
         fail "path $::env(OWN_FROM) to $::env(OWN_TO) not found"
     }
