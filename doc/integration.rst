@@ -10,8 +10,9 @@ Where a paragraph names no other run, its figures come from run lock
 window 2 (run record Tracker lock window), timed with the kit's
 standard-cell Liberty (revision 0.1.4) at every corner, as the flow and
 sign-off use it. That layout signs off (``SIGNOFF PASS asrc``). The views
-to take are those of a release run of this layout (``make release`` from a
-clean clone), which the README names.
+to take are those of the release run of commit ``cb3a288`` (``make
+release`` from a clean clone), whose databases, abstract and models equal
+the development run's byte for byte and whose GDS equals it in strmcmp.
 
 It replaces the layout of run outline 3 and releases 1.0 to 1.2. Its
 tracker unlocks when the position runs 2 input periods or more ahead of the
@@ -347,9 +348,8 @@ side only. ``fs_in`` and ``fs_out`` are outside that bound, for the reason
 above. On these views no port is optimistic or pessimistic by more than
 0.001 ns. A model gives each input one lumped capacitance, which the chip's
 driver sees whole, while flat timing lets the wire's resistance shield part
-of it. Every input's first buffer therefore sits at its pin. With the buffer
-of ``rst_n`` 540 um inside the die, the layout of run lock window 1 had
-given that pin's hold arc 0.011 ns of optimism.
+of it. Every input's first buffer therefore sits at its pin, so the wire
+that a model lumps into a pin is a few micrometres long.
 
 The checks read the views back and compare them with the final database.
 The abstract is loaded as a macro on the kit's technology LEF in a fresh

@@ -190,6 +190,10 @@ lock window 2   same                  route      --        --        --        -
 lock window 2   same                  eco        +0.300    --        +0.079    --       0 router   --                   17 min
 lock window 2   same, --record        sign-off   +0.302    0         +0.079    0        0          679,977 (57.0%)      27 min
 lock window 2   same, report fix      views      +0.300    0         +0.081    --       --         679,977 (57.0%)      3 min
+lock window 2   cb3a288, clean clone, sign-off   +0.302    0         +0.079    0        0          679,977 (57.0%)      53 min
+                make release, all
+                stages up to sign-off
+lock window 2   same                  views      +0.300    0         +0.081    --       --         679,977 (57.0%)      3 min
 =============== ===================== ========== ========= ========= ========= ======== ========== ==================== ==========
 
 The sign-off DRC count in parentheses is the deck's markers between two
@@ -246,8 +250,8 @@ Records:
   sizing of drivers left over their limit, and the sign-off that passed.
 - Tracker lock window: the fault at LAG 8 after an upward step of
   ``fs_out``, its case in the bench, run lock window 1 and its model check
-  that failed on ``rst_n``, the input buffers moved to their pins, and run
-  lock window 2 to sign-off and views.
+  that failed on ``rst_n``, the input buffers moved to their pins, run lock
+  window 2 to sign-off and views, and its release run.
 
 The final layout of run closure 2, with cells coloured by unit (grey for
 fill cells):

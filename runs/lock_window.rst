@@ -173,6 +173,42 @@ Stage times at eight threads: placement 2, clock tree 2, global route 3,
 detailed route 13, ECO 17, final stage 4, sign-off with the own checks 27,
 views 3 minutes.
 
+Release run
+-----------
+
+Commit ``cb3a288`` (the flow of ``d45f10a`` with the report fix and
+runs/signoff.csv written by the sign-off above) was cloned into a new
+folder with no build folder and a copy of the locked files beside it, and
+built with::
+
+    make release NUM_CORES=8 JOBS=8
+
+with an empty home folder, not resumed or restarted. It took 56 minutes:
+synthesis 0.4, floorplan 0.2, placement 2.3, clock tree 1.8, global route
+2.7, detailed route 13.3, ECO 16.9, final stage 3.5, sign-off with
+``--release`` and the own checks 12.4, views 3.1. make exited 0 and the
+checkout stayed clean::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 55 s
+    PASS  slack        30 of 30 items passed, 56 s
+    PASS  lvs          11 of 11 items passed, 401 s
+    PASS  drc          3 of 3 items passed, 442 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS asrc: 31 passed; not applicable: frozen, rebuilt, levels
+    ok: 8 macros at least 1.8 um apart
+    own checks: all 8 passed
+
+Every view check passed as above. The placed and tree databases, the
+routed database before and after the ECO, the final database, DEF and
+netlist, the views' Liberty and LEF, and the final timing and
+Liberty-copies reports are byte for byte those of the development run. The
+global-route database has the same size but other bytes, and the routed
+database made from it is equal. The final and view GDS are equal in
+strmcmp, and the SPEF files differ only in their date. Of the 89 sign-off
+figures, 88 are equal and the other is the RTL simulation's run time (7.29
+against 7.00 s).
+
 What was not checked
 --------------------
 
